@@ -1,0 +1,380 @@
+.. ============================================================================
+.. specification.rst : block specification of Sandpiper-VWS
+.. ============================================================================
+
+================================
+Sandpiper-VWS block specification
+================================
+
+1 Design
+========
+
+Sandpiper-VWS is the victim write-back ordering scheduler of the storage
+offload controller. The eviction engine sends it dirty page victims (block
+address, frame, page LSN) on a 128-bit stream. The block parks each victim's
+descriptor in a store, sorts the victims by address in bins, and holds them
+until the log writer reports their LSNs durable. It then drains a bin in
+address order, merges contiguous pages into extents of up to 32 pages, and
+passes them through a two-clock FIFO to the device interface. A 64-entry
+in-flight table holds each frame from hand-off until the device completes the
+page, and answers the controller's frame reuse checks. The controller carries
+two copies of the block, one for each back-end half.
+
+The block is one hardened level, implemented flat in ASAP7. The top module,
+the sign-off configuration and the limits are named ``sandpiper_vws``. The
+ports, beats, registers, reset behaviour and ordering rules are given in the
+interface datasheet (doc/interface.rst). This document gives the structure
+behind them.
+
+1.1 Units
+---------
+
+The units are listed in data-flow order in the following table. One module is
+written in each file. SRAMs, clock gates, synchronizers and the clock
+controllers are reached only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Planned cells
+   * - vws_ingress
+     - skid buffer, beat decode, bin selection, stream order
+     - 1,500
+   * - vws_config
+     - registers, counters, status answers
+     - 3,000
+   * - vws_store
+     - two 256x128 banks, a free list per bank, SEC-DED (128,120)
+     - 6,000
+   * - vws_bin (x NUM_BINS)
+     - 8-entry insertion sorter, region table, two LSN maxima, watermark compare, run buffer
+     - 3,300 each
+   * - vws_drain
+     - watermark register, close conditions, choice of an eligible bin
+     - 1,000
+   * - vws_merge
+     - three entries per run for up to 16 runs, order matrix, run buffer reads, SEC-DED (64,57)
+     - 8,200
+   * - vws_coalesce
+     - store read, extents of up to 32 pages, in-flight allocation, FIFO write
+     - 2,500
+   * - vws_inflight
+     - 64-entry frame table, reuse match, completion clear
+     - 4,000
+   * - vws_extent_fifo
+     - two 64x64 register files, extent counts in Gray code, SEC-DED (64,57)
+     - 2,000
+   * - vws_completion_cdc
+     - 8-entry flip-flop FIFO with Gray-coded pointers
+     - 300
+   * - vws_extent_out
+     - dev_clk output register slice
+     - 800
+   * - vws_occ (x2), vws_reset_sync, vws_reset_pipe
+     - clock controllers and resets
+     - 200
+
+NUM_BINS is the sizing parameter (6 to 10, package ``vws_pkg``). It is set at
+the first synthesis to bring the synthesized logic nearest 50,000 cells. Each
+bin adds about 3,300 cells and one run buffer.
+
+2 Clocks and modes
+==================
+
+The three clocks are listed in the following table. The SDC clock names equal
+the port names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Use
+   * - core_clk
+     - 1.25 ns
+     - controller PLL
+     - main domain
+   * - dev_clk
+     - 1.00 ns
+     - device-interface PLL
+     - FIFO read side, extent stream, completions
+   * - scan_clk
+     - 10.0 ns
+     - chip test controller
+     - shift clock, slow reference of both controllers
+
+core_clk and dev_clk are asynchronous. Each passes through its own on-chip
+clock controller (``vws_occ``), placed by the west edge next to the clock
+pins. Every register, SRAM clock pin and clock gate of a domain sits behind
+its controller, so insertion delay is counted from the clock port through the
+controller. The controller, its flip-flops and the test sequencing are
+described in the clocking notes (doc/notes_clocking.rst).
+
+The three modes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - test_scan_enable
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - core_clk and dev_clk at full rate
+   * - shift
+     - 1
+     - 1
+     - scan_clk in both domains
+   * - capture
+     - 1
+     - 0
+     - one launch and one capture pulse of the PLL clock per rising edge of test_trigger, in each domain
+
+The multiplexer select of each controller passes through flip-flops, so a
+constant on test_mode or test_scan_enable never reaches the multiplexer in the
+timer. Each mode's SDC sets case analysis on the outputs of the select
+flip-flops, found by query. The pulse gate enable is never set by case
+analysis, because OpenSTA passes no edge through an ASAP7 ICG whose enable is
+held at 1.
+
+3 Resets
+========
+
+Each domain has an active-low asynchronous reset input (core_rst_n,
+dev_rst_n). Each passes a reset synchronizer (asynchronous assertion,
+release on the second rising edge) and a two-stage distribution pipeline,
+which gives the synchronous, active-high reset of the domain. ASAP7 scan
+flip-flops have no asynchronous reset, so every register other than those of
+the synchronizers and controllers takes that synchronous reset. In test mode
+the synchronizer is bypassed by the reset port.
+
+core_rst_n also reaches the dev_clk domain through its own synchronizer and
+pipeline (``core_reset_dev``), because the dev side must see a core reset to
+finish its extent and drop the rest of the FIFO. What each reset clears, and
+the recovery after a core reset, are given in the interface datasheet
+(section 8). The registers that survive one reset alone are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Register group
+     - Domain
+     - Reset by
+   * - dev side hand-off position (committed FIFO read position, handed-off extent count)
+     - dev_clk
+     - core_reset_dev
+   * - count of pages handed off and not completed
+     - dev_clk
+     - dev reset and core_reset_dev together
+   * - completion crossing, write side
+     - dev_clk
+     - core_reset_dev
+   * - completion crossing, read side
+     - core_clk
+     - core reset
+   * - extent stream slice, uncommitted read position
+     - dev_clk
+     - dev reset
+   * - everything else in the core_clk domain
+     - core_clk
+     - core reset
+
+The minimum reset length is 16 cycles of every clock that a reset must clear.
+Assertion reaches the pipelines at once, and the two pipeline stages and the
+deepest unit pipeline (the store read, three cycles) clear within eight
+cycles. The far-side synchronizer adds two cycles of the other clock. The
+remaining cycles are margin against the phase of the two clocks.
+
+4 Data flow
+===========
+
+4.1 Ingress and store
+---------------------
+
+Ingress registers every beat at the port in a skid buffer, decodes it, and
+computes the bin (block_address[39:5] mod NUM_BINS) in its pipeline. A victim
+is written into the store and inserted into its bin in the same cycle, and
+only when both can take it, so the stream stays in order. A configuration beat
+passes to vws_config only after every earlier victim is in its bin.
+
+The store holds 512 descriptors in two single-port banks of 256 words. Each
+word is a (128,120) SEC-DED codeword of {lsn, frame, block_address}. Each bank
+has its own free list. A write takes a free slot from the bank that the
+coalescer does not read in that cycle, so a read and a write never meet on one
+bank. A read returns the corrected descriptor three cycles later and frees the
+slot.
+
+4.2 Bins
+--------
+
+Bins interleave by address in granules of 32 pages, the longest extent. An
+extent therefore never crosses a granule, and a sequential stream moves to the
+next bin every 32 pages, so one bin's run buffer is written while another's is
+read.
+
+Each bin's insertion sorter keeps up to eight entries in address order, equal
+addresses in arrival order, and writes a full run, lowest address first, into
+one free 8-entry region of its 128x64 run buffer under SEC-DED (64,57). A run
+entry is {slot, block_address}. The sorter takes a new victim in every cycle,
+also while writing a run, because each write frees a place for the next run.
+A bin holds up to 16 runs, and accepts a victim only while a region is free
+for its sorter's contents, so a partial run can always be written.
+
+Each bin has an open generation, which takes arrivals, and at most one closed
+generation. A drain condition closes the open generation in one cycle: its
+partial run is written and its LSN maximum is frozen. The conditions are
+listed in the following table, with the registers that set them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Register
+     - Reset value
+   * - the open generation holds DRAIN_RUNS written runs
+     - DRAIN_RUNS
+     - 8
+   * - DRAIN_AGE core cycles have passed since its first arrival
+     - DRAIN_AGE
+     - 1024
+   * - the store holds at least STORE_LIMIT victims (every bin)
+     - STORE_LIMIT
+     - 448
+   * - a FLUSH beat (every bin)
+     - none
+     -
+
+A bin that holds a closed generation closes its open one only after the
+closed one has drained. The closed generation becomes eligible when its
+frozen maximum is at or below the stored watermark, while arrivals fill a new
+open generation with its own maximum. An arrival in the cycle of the close
+goes to the new open generation, so no entry reaches a drain that its compare
+did not cover.
+
+4.3 Drain and merge
+-------------------
+
+vws_drain registers the watermark port, keeps the highest watermark seen, and
+picks one eligible bin at a time, round robin. The merge keeps three entries
+for each run of the draining bin (head, next and one in flight) and an order
+matrix that records, for every pair of runs, whose head goes first. Each cycle
+the run whose row is all ones is chosen. Its next entry becomes its head and
+is compared with the other 15 heads to rewrite its row and column, and a read
+of the following entry is issued to the single-port run buffer. The corrected
+read data lands two cycles after the choice, so one run can be chosen in
+every cycle. On equal addresses the older run goes first, by a 5-bit run
+sequence number that is exact for 16 runs. Heads are loaded one run per cycle
+at the start of a drain. At the end of the drain the closed generation's
+regions are freed.
+
+Every page is written once and read once on its bin's single-port run buffer,
+so traffic confined to one bin is limited to one page per two cycles. For
+traffic spread over bins the drain peaks at one page per cycle.
+
+4.4 Coalescer and hand-off
+--------------------------
+
+The coalescer reads each chosen slot's descriptor from the store, which frees
+the slot, and holds one page back so that it knows whether the next page
+continues the extent. A page ends its extent when the next page's address is
+not its address plus one, when its address ends a granule (bits [4:0] equal
+31), or at the end of the drain. A page whose descriptor is uncorrectable is
+dropped.
+
+Each page is given an in-flight entry in the same cycle as it is written into
+the extent FIFO. A page waits while the in-flight table is full or while the
+core side recovers from a reset.
+
+4.5 In-flight table
+-------------------
+
+The in-flight table holds 64 entries of {valid, generation, frame}. A reuse
+request is registered at the port, matched against all 64 entries in the next
+cycle, with that cycle's insert and clear bypassed into the match, and
+answered from a register three cycles after the request. Completions enter on
+dev_clk, cross in vws_completion_cdc, and clear the entry whose index and
+generation match. Groups of eight entries sit behind clock gates.
+
+4.6 Extent FIFO
+---------------
+
+The extent FIFO holds 64 pages in two 64x64 register files, written on
+core_clk and read on dev_clk. Each word is a (64,57) SEC-DED codeword. The
+first carries {last, tag, block_address}, the second the frame.
+
+The crossing follows the Gray-coded pointer FIFO of the case study on fault
+tolerance techniques in VHDL (section 3.1.4, FIFO memory), with one change.
+A Gray code is safe only for steps of one, and a pointer that is published
+at extent boundaries would jump by a whole extent. The counts that cross are
+therefore counts of extents, which step by one. The core side counts whole
+extents written and crosses that count to dev_clk. The dev side starts an
+extent only when a whole one is available, finds its end from the stored last
+bit, and counts extents handed off, which it crosses back. The core side keeps
+its own record of extent lengths, so that it knows how many words each
+handed-off extent frees. The dev side therefore sees only whole extents, and
+the FIFO frees words only at hand-off.
+
+The SEC-DED code of every memory is the extended Hamming code of the same
+case study (section 3.3), with an overall parity bit, in a systematic layout
+(data, then check bits, then the overall parity bit).
+
+5 Memories
+==========
+
+The SRAMs at eight bins are listed in the following table. All are
+single-corner (typical) views, timed with a 10% derate, so figures that rest
+on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Ports
+     - Power for IR
+   * - Descriptor store
+     - 2
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - single port, core_clk
+     - 1.6 mW each
+   * - Run buffer
+     - NUM_BINS
+     - fakeram7_128x64
+     - 16.72 x 21.60
+     - single port, core_clk
+     - 0.7 mW each
+   * - Extent FIFO
+     - 2
+     - fakeregfile_64x64
+     - 8.36 x 28.00
+     - write on core_clk, read on dev_clk
+     - 0.6 mW each
+
+The project keeps its own simulation models of the three macros (macros/),
+since the kit ships a stub for the 128x64 SRAM and a model with other ports
+for the register file. All macro pins lie on the left edge on M4, so each
+macro is oriented to face the logic that it serves.
+
+6 Verification
+==============
+
+The interface datasheet, a Python reference model (model/) and two Murphi
+models (model/murphi/) come before the RTL. The top-level testbench
+(tb/sandpiper_vws_tb.sv) is written from the datasheet and checks ordering,
+the watermark rule, extent form, exactly-once hand-off, reuse answers, status
+answers and reset behaviour. Its workload run offers a victim every cycle,
+with random and sequential addresses, the watermark trailing the arrivals by
+100 core cycles, extent_tready high and completions returned within 100 ns,
+and prints the figure cycles_per_page, which must be at most 2.0. A second
+bench (tb/vws_case_tb.sv) replays the reference model's cases.

@@ -1,0 +1,23 @@
+// ============================================================================
+// vws_sram_runbuf.sv : bin run buffer, one 128x64 SRAM
+// ============================================================================
+
+module vws_sram_runbuf (
+    input  logic        clock,
+    input  logic        enable,
+    input  logic        write_enable,
+    input  logic [6:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    fakeram7_128x64 sram (
+        .clk     (clock),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
