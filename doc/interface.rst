@@ -537,9 +537,16 @@ zero and no extent is in progress on the dev side.
 
 Until recovery ends, victim_tready stays low, every reuse request is
 answered with hold, and no in-flight entry is allocated. A completion from
-before the reset can therefore never clear a newer entry. When recovery has
-ended, no page from before the reset will be handed off, so the controller
-sends again every victim whose extent it has not seen handed off.
+before the reset can therefore never clear a newer entry. Completions that
+were inside the completion crossing when the reset came are discarded and are
+not counted as stray. A reuse request accepted before the reset may go
+unanswered, and the controller asks again.
+
+When recovery has ended, no page from before the reset will be handed off.
+The controller then sends again every victim whose extent it has not seen
+handed off, before any new victim, and keeps victims of one address in their
+original order. A dev_clk reset during recovery drops the extent that the dev
+side was finishing, and its victims are among those sent again.
 
 8.3 Reset of dev_clk alone
 --------------------------
@@ -556,7 +563,10 @@ is not cleared by it.
 -----------------
 
 A reset of both domains together clears everything, including the dev side
-count and the hand-off position.
+count and the hand-off position. The block then no longer knows which frames
+the device still uses, so both domains may be reset together only while the
+device holds no page of the block, or together with a reset of the
+controller and the device.
 
 9 Ordering rules
 ================

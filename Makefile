@@ -1,0 +1,38 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points of Sandpiper-VWS
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF_JOBS ?= 8
+CONFIG       := signoff/sandpiper_vws.toml
+
+.PHONY: all test ci unit bench signoff-function signoff-early signoff clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Fragments by area
+# ----------------------------------------------------------------------------
+
+include tests/unit/unit.mk
+include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+# The README's test command, and what CI runs
+test: ci
+
+ci: unit signoff-function
+
+unit: unit-infra
+
+# Function group of the sign-off on the RTL and benches
+signoff-function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-function
+
+clean:
+	rm -rf build/*
