@@ -276,8 +276,29 @@ that follows a core_clk reset (section 8.2), while the beat at the head of
 ingress waits for a store slot or for room in its bin, and while a status
 answer waits. A victim waits at the head of ingress, in stream order, when
 the store is full (512 victims held) or when its bin is full. A bin is full
-when all 16 of its run regions are used or reserved (up to 128 victims plus
-up to 8 in its sorter).
+when each of its 16 run regions holds a written run or is reserved for the
+contents of its sorter. A full bin holds at most 128 victims, fewer when
+earlier closes have left partial runs.
+
+3.4 Generations
+---------------
+
+Each bin collects its victims in an open generation. The open generation is
+closed when one of the following conditions holds, and only while the bin
+holds no closed generation:
+
+- it holds DRAIN_RUNS written runs of eight victims;
+- DRAIN_AGE core cycles have passed since its first victim;
+- the store holds at least STORE_LIMIT victims;
+- a FLUSH has been received since its last close;
+- the bin is full.
+
+An open generation with no victim is never closed. A close takes effect at
+most 8 core cycles after its condition first holds, and the victims inserted
+into the bin in those cycles belong to the closing generation. A closed
+generation is drained once its highest LSN is at or below the stored
+watermark. A bin's generations are drained in the order in which they were
+closed.
 
 4 Status stream
 ===============

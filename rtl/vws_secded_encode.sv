@@ -3,45 +3,38 @@
 // ============================================================================
 
 module vws_secded_encode #(
-  parameter int DATA_BITS  = 57,
-  parameter int CHECK_BITS = 6
+    parameter int DATA_BITS  = 57,
+    parameter int CHECK_BITS = 6
 ) (
-  input  logic [DATA_BITS-1:0]            data,
-  output logic [DATA_BITS+CHECK_BITS:0]   codeword
+    input  logic [DATA_BITS-1:0]          data,
+    output logic [DATA_BITS+CHECK_BITS:0] codeword
 );
 
-  // Data bit i sits at the i-th Hamming position that is not a power of two.
-  // The stored word is systematic: data, then the check bits, then the
-  // overall parity bit at the top.
-  function automatic int position(input int index);
-    int count;
-    int candidate;
-    count = 0;
-    candidate = 3;
-    while (1) begin
-      if ((candidate & (candidate - 1)) != 0) begin
-        if (count == index) return candidate;
-        count++;
-      end
-      candidate++;
-    end
-  endfunction
-
-  logic [CHECK_BITS-1:0] check;
-  logic                  parity;
-
-  always_comb begin
-    check = '0;
-    for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
-      for (int check_index = 0; check_index < CHECK_BITS; check_index++) begin
-        if (((position(bit_index) >> check_index) & 1) == 1) begin
-          check[check_index] = check[check_index] ^ data[bit_index];
+    // Data bit i sits at the i-th Hamming position that is not a power of
+    // two. The stored word is systematic: data, then the check bits, then the
+    // overall parity bit at the top.
+    function automatic logic [DATA_BITS-1:0] check_mask(input int check_index);
+        int candidate;
+        int bit_index;
+        check_mask = '0;
+        candidate = 3;
+        bit_index = 0;
+        while (bit_index < DATA_BITS) begin
+            if ((candidate & (candidate - 1)) != 0) begin
+                check_mask[bit_index] = ((candidate >> check_index) & 1) == 1;
+                bit_index++;
+            end
+            candidate++;
         end
-      end
-    end
-  end
+    endfunction
 
-  assign parity   = ^{check, data};
-  assign codeword = {parity, check, data};
+    logic [CHECK_BITS-1:0] check;
+
+    for (genvar check_index = 0; check_index < CHECK_BITS; check_index++) begin : check_bits
+        localparam logic [DATA_BITS-1:0] MASK = check_mask(check_index);
+        assign check[check_index] = ^(data & MASK);
+    end
+
+    assign codeword = {^{check, data}, check, data};
 
 endmodule

@@ -1,0 +1,295 @@
+# ============================================================================
+# test_model.py : hand-worked checks of the reference model
+# ============================================================================
+
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+MODEL = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(MODEL))
+
+import make_cases  # noqa: E402
+import vws_model  # noqa: E402
+
+PREAMBLE = "write DRAIN_AGE 0\n"
+
+
+def run(text, bins=8):
+    return vws_model.run_case(PREAMBLE + text, bins)
+
+
+def extents(outcome, bin_index):
+    """Extents of one bin as lists of (address, frame)."""
+    return [[(victim.address, victim.frame) for victim in extent]
+            for generation in outcome.generations[bin_index] for extent in generation.extents]
+
+
+def generation_sizes(outcome, bin_index):
+    return [len(generation.entries) for generation in outcome.generations[bin_index]]
+
+
+def waits(outcome):
+    return [step.fields["count"] for step in outcome.steps if step.kind == "wait"]
+
+
+# ----------------------------------------------------------------------------
+# Bins and extents
+# ----------------------------------------------------------------------------
+
+def test_bin_of_address():
+    model = vws_model.Model(8)
+    assert [model.bin_of(address) for address in (0x00, 0x1F, 0x20, 0xFF, 0x100, 0x120)] == [0, 0, 1, 7, 0, 1]
+    assert vws_model.Model(6).bin_of(6 * 32) == 0
+    assert vws_model.Model(10).bin_of(2520 * 32) == 0
+
+
+def test_equal_addresses_in_one_run():
+    outcome = run("""
+        watermark 100
+        victim 0x10 1 1
+        victim 0x10 2 2
+        victim 0x0F 3 3
+        victim 0x10 4 4
+        victim 0x11 5 5
+        flush
+        """)
+    assert extents(outcome, 0) == [[(0x0F, 3), (0x10, 1)], [(0x10, 2)], [(0x10, 4), (0x11, 5)]]
+
+
+def test_equal_addresses_in_two_runs():
+    addresses = [0x65, 0x62, 0x65, 0x63, 0x64, 0x61, 0x65, 0x66, 0x65, 0x62, 0x64, 0x63]
+    text = "watermark 100\n" + "".join(f"victim {address} {frame} 1\n" for frame, address in enumerate(addresses, 1))
+    outcome = run(text + "flush\n")
+    assert extents(outcome, 3) == [
+        [(0x61, 6), (0x62, 2)], [(0x62, 10), (0x63, 4)], [(0x63, 12), (0x64, 5)], [(0x64, 11), (0x65, 1)],
+        [(0x65, 3)], [(0x65, 7)], [(0x65, 9), (0x66, 8)]]
+
+
+def test_extents_stop_at_thirty_two_pages():
+    outcome = run("watermark 1000\nsequence 0 64 1 0 1\nflush\n")
+    assert [len(extent) for extent in extents(outcome, 0)] == [32]
+    assert [len(extent) for extent in extents(outcome, 1)] == [32]
+    assert extents(outcome, 1)[0][0] == (32, 32)
+
+
+def test_gap_ends_an_extent():
+    outcome = run("watermark 100\nvictim 4 1 1\nvictim 6 2 1\nvictim 5 3 1\nvictim 9 4 1\nflush\n")
+    assert extents(outcome, 0) == [[(4, 1), (5, 3), (6, 2)], [(9, 4)]]
+
+
+# ----------------------------------------------------------------------------
+# Generations
+# ----------------------------------------------------------------------------
+
+def test_drain_runs_closes_on_exact_count():
+    outcome = run("write DRAIN_RUNS 2\nwatermark 100\nsequence 0xA5 17 0 1 1\nflush\n")
+    assert generation_sizes(outcome, 5) == [16, 1]
+
+
+def test_flush_splits_generations():
+    outcome = run("watermark 100\nvictim 1 1 1\nvictim 0 2 1\nflush\nvictim 2 3 1\nflush\n")
+    assert extents(outcome, 0) == [[(0, 2), (1, 1)], [(2, 3)]]
+
+
+def test_held_generation_keeps_later_arrivals_behind_it():
+    outcome = run("""
+        write DRAIN_RUNS 0
+        watermark 100
+        victim 0x60 1 450
+        flush
+        victim 0x61 2 20
+        flush
+        wait
+        watermark 450
+        wait
+        """)
+    assert waits(outcome)[:2] == [0, 2]
+    assert generation_sizes(outcome, 3) == [1, 1]
+
+
+def test_watermark_holds_whole_generation():
+    outcome = run("""
+        watermark 399
+        victim 0x40 1 200
+        victim 0x41 2 400
+        flush
+        wait
+        watermark 400
+        wait
+        """)
+    assert waits(outcome)[:2] == [0, 2]
+    assert outcome.generations[2][0].highest == 400
+
+
+def test_store_limit_closes_every_bin():
+    outcome = run("""
+        write DRAIN_RUNS 0
+        write STORE_LIMIT 3
+        watermark 1
+        victim 0x00 1 5
+        victim 0x20 2 5
+        victim 0x01 3 5
+        victim 0x02 4 5
+        victim 0x21 5 5
+        flush
+        watermark 10
+        """)
+    assert generation_sizes(outcome, 0) == [2, 1]
+    assert generation_sizes(outcome, 1) == [1, 1]
+
+
+def test_full_bin_stalls_until_watermark():
+    outcome = run("""
+        write DRAIN_RUNS 16
+        watermark 1
+        sequence 0 128 0 0 10
+        victim 0x27600 0x200 20
+        watermark 200 100
+        flush
+        """)
+    beats = [step for step in outcome.steps if step.kind == "beat" and not step.fields["user"]]
+    assert beats[-1].fields["stall"] == 2
+    assert all(step.fields["stall"] == 0 for step in beats[:-1])
+    assert generation_sizes(outcome, 0) == [128, 1]
+
+
+def test_sync_before_arrival_behind_draining_close():
+    outcome = run("""
+        write DRAIN_RUNS 0
+        watermark 1
+        victim 0x00 1 5
+        flush
+        victim 0x01 2 5
+        flush
+        watermark 10
+        victim 0x02 3 5
+        flush
+        """)
+    kinds = [step.kind for step in outcome.steps]
+    position = kinds.index("sync")
+    assert outcome.steps[position].fields == {"bin": 0, "count": 1}
+    assert outcome.steps[position + 1].kind == "beat"
+    assert generation_sizes(outcome, 0) == [1, 1, 1]
+
+
+# ----------------------------------------------------------------------------
+# Status, reuse and error answers
+# ----------------------------------------------------------------------------
+
+def test_status_answers():
+    outcome = run("""
+        read IDENT
+        write IDENT 5
+        read 0x10
+        config 0x07 0x01 0
+        flush
+        write DRAIN_RUNS 0xFFFFFFE3
+        write ERROR_STATUS 0x7F
+        """, bins=7)
+    words = [status.word for status in outcome.statuses]
+    assert words[1] == 0x01_00_00_00_5657_0701
+    assert words[2] == 0x02_03_00_00_0000_0000
+    assert words[3] == 0x01_02_10_00_0000_0000
+    assert words[4] == 0x07_01_01_00_0000_0000
+    assert words[5] == 0x03_00_00_00_0000_0000
+    assert words[6] == 0x02_00_01_00_0000_0003
+    assert words[7] == 0x02_00_04_00_0000_0000
+
+
+def test_malformed_beats_are_counted_and_dropped():
+    outcome = run("""
+        watermark 100
+        victim 0x40 1 1
+        malformed 0x41 2 2 0x80
+        read MALFORMED_COUNT
+        read VICTIM_COUNT
+        read ERROR_STATUS
+        flush
+        """)
+    assert [status.data for status in outcome.statuses[1:4]] == [1, 1, 0x08]
+    assert extents(outcome, 2) == [[(0x40, 1)]]
+
+
+def test_reuse_answers_follow_completions():
+    outcome = run("""
+        watermark 100
+        wait
+        completions hold
+        victim 0x10 0x11 1
+        victim 0x30 0x22 200
+        flush
+        wait
+        reuse 0x11
+        reuse 0x22
+        completions release
+        wait
+        reuse 0x11
+        """)
+    assert outcome.reuse_answers() == [(0x11, 1), (0x22, 0), (0x11, 0)]
+
+
+def test_unsettled_register_is_masked():
+    outcome = run("watermark 5\nread WATERMARK_LOW\nwait\nread WATERMARK_LOW\n")
+    assert outcome.statuses[1].mask & vws_model.DATA_MASK == 0
+    assert outcome.statuses[2].mask == vws_model.FULL_MASK
+    assert outcome.statuses[2].data == 5
+
+
+def test_store_double_error_drops_page():
+    outcome = run("""
+        watermark 100
+        write ERROR_INJECT 0xC
+        victim 0x08 1 1
+        victim 0x00 2 2
+        flush
+        wait
+        read UNCORRECTABLE_COUNT
+        read ERROR_STATUS
+        """)
+    assert extents(outcome, 0) == [[(0x00, 2)]]
+    assert [status.data for status in outcome.statuses[-2:]] == [1, 0x01]
+
+
+# ----------------------------------------------------------------------------
+# Cases the model refuses
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("text, message", [
+    ("victim 1 1 1\n", "DRAIN_AGE"),
+    ("write DRAIN_AGE 0\nwrite DRAIN_RUNS 0\nsequence 0 8 1 0 1\nwrite DRAIN_RUNS 1\n", "at once"),
+    ("write DRAIN_AGE 0\nwatermark 1\nvictim 1 1 1\nflush\nreuse 1\n", "reuse"),
+    ("write DRAIN_AGE 0\nwrite DRAIN_RUNS 0\nwrite STORE_LIMIT 0\nsequence 0 129 0 0 1\n", "never close"),
+    ("write DRAIN_AGE 0\nfrobnicate 1\n", "unknown record"),
+])
+def test_timing_dependent_or_bad_cases_are_refused(text, message):
+    with pytest.raises(vws_model.CaseError, match=message):
+        vws_model.run_case(text)
+
+
+# ----------------------------------------------------------------------------
+# Bench image and committed files
+# ----------------------------------------------------------------------------
+
+def test_page_word_layout():
+    outcome = run("watermark 0x1234\nvictim 0x25 0xBEEF 0x1234\nflush\n")
+    words = make_cases.image_words(outcome)
+    pages = [value for value in words if value >> 248 == make_cases.KIND_PAGE]
+    assert len(pages) == 1
+    page = pages[0]
+    assert page & ((1 << 40) - 1) == 0x25
+    assert (page >> 40) & 0xFFFF == 0xBEEF
+    assert (page >> 56) & 1 == 1
+    assert (page >> 64) & ((1 << 64) - 1) == 0x1234
+    assert (page >> 128) & ((1 << 64) - 1) == 0x1234
+    assert (page >> 192) & 0xFF == 1
+    assert words[0] >> 248 == make_cases.KIND_HEADER
+    assert words[-1] >> 248 == make_cases.KIND_END
+
+
+def test_committed_cases_are_current():
+    result = subprocess.run([sys.executable, str(MODEL / "make_cases.py"), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
