@@ -256,8 +256,8 @@ in the following table. Bits not listed are ignored.
 
 Configuration beats are processed in stream order with the victims. Every
 configuration beat gets exactly one status answer, and answers leave in the
-order of their beats. While an answer waits on status_tready, no later beat
-is accepted.
+order of their beats. While an answer waits on status_tready, the next
+configuration beat waits at the head of ingress (section 3.3).
 
 FLUSH asks every bin to close its open generation. A flush applies to every
 victim accepted before it. A bin that holds a closed generation when the
@@ -271,11 +271,13 @@ answer is sent.
 3.3 Acceptance
 --------------
 
-victim_tready is low while core_clk logic is in reset, during the recovery
-that follows a core_clk reset (section 8.2), while the beat at the head of
-ingress waits for a store slot or for room in its bin, and while a status
-answer waits. A victim waits at the head of ingress, in stream order, when
-the store is full (512 victims held) or when its bin is full. A bin is full
+victim_tready is low while core_clk logic is in reset and during the
+recovery that follows a core_clk reset (section 8.2). Ingress holds up to
+four beats in its pipeline. A victim waits at the head of ingress, in stream
+order, when the store is full (512 victims held) or when its bin is full, and
+a configuration beat waits there while an earlier answer waits on
+status_tready. The beats behind a waiting beat fill the pipeline, so at most
+three more beats are accepted before victim_tready falls. A bin is full
 when each of its 16 run regions holds a written run or is reserved for the
 contents of its sorter. A full bin holds at most 128 victims, fewer when
 earlier closes have left partial runs.

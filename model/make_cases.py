@@ -120,7 +120,7 @@ def expected_text(name, outcome):
     return "\n".join(lines) + "\n"
 
 
-def generate(path, bins, close_idle=0):
+def generate(path, bins, close_idle=vws_model.CLOSE_IDLE):
     name = path.stem
     if not vws_model.valid_case_name(name):
         raise vws_model.CaseError(0, f"case name {name} is not lower case with underscores")
@@ -134,8 +134,8 @@ def main():
     parser.add_argument("cases", nargs="*", type=pathlib.Path, help="case files (default: tests/cases/*.case)")
     parser.add_argument("--bins", type=int, default=vws_model.DEFAULT_BINS, help="NUM_BINS of the design")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
-    parser.add_argument("--close-idle", type=int, default=0,
-                        help="idle cycles after each arrival that closes a generation (diagnosis only)")
+    parser.add_argument("--close-idle", type=int, default=vws_model.CLOSE_IDLE,
+                        help="idle core cycles after each close (0 shows the timing dependence)")
     parser.add_argument("--output", type=pathlib.Path, help="folder for the files (default: beside each case)")
     options = parser.parse_args()
 

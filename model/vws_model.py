@@ -12,6 +12,7 @@ STORE_SLOTS      = 512
 INFLIGHT_ENTRIES = 64
 DEFAULT_BINS     = 8
 VERSION          = 0x01
+CLOSE_IDLE       = 32
 
 OPCODE_READ  = 0x01
 OPCODE_WRITE = 0x02
@@ -291,7 +292,7 @@ def form_extents(entries):
 # ----------------------------------------------------------------------------
 
 class Model:
-    def __init__(self, bins=DEFAULT_BINS, close_idle=0):
+    def __init__(self, bins=DEFAULT_BINS, close_idle=CLOSE_IDLE):
         if not 1 <= bins <= 16:
             raise ValueError("NUM_BINS must lie between 1 and 16")
         self.bin_count = bins
@@ -356,6 +357,15 @@ class Model:
 
     def saturate(self, value):
         return min(value, 0xFFFF)
+
+    def close_count(self):
+        return sum(bin_state.closes for bin_state in self.bins)
+
+    def settle_close(self, closes_before, line):
+        # Victims inserted in the close window join the closing generation,
+        # so the stream rests until every close just decided has been taken.
+        if self.close_idle and self.close_count() != closes_before:
+            self.emit("idle", line, cycles=self.close_idle)
 
     # ------------------------------------------------------------------------
     # Generations
@@ -453,9 +463,11 @@ class Model:
             return
         if self.stall:
             raise CaseError(line, "a drain must be awaited behind a stalled victim")
+        closes_before = self.close_count()
         self.drain_set(chosen, line)
         for bin_state in chosen:
             self.emit("sync", line, bin=bin_state.index, count=bin_state.handed_off)
+        self.settle_close(closes_before, line)
         self.settled = False
         self.recent_arrivals = 0
 
@@ -516,7 +528,7 @@ class Model:
             if bin_state.pending:
                 self.stall = (victim, bin_state, step, line)
                 return
-            raise CaseError(line, f"bin {bin_state.index} is full and its open generation can never close")
+            raise CaseError(line, f"internal: bin {bin_state.index} is full with an open generation that did not close")
         self.accept(victim, bin_state, line)
 
     def accept(self, victim, bin_state, line):
@@ -531,15 +543,14 @@ class Model:
         if len(bin_state.open) % RUN_ENTRIES == 0:
             self.run_written(bin_state.open[0], line)
 
-        closes = sum(other.closes for other in self.bins)
-        if self.runs_rule(bin_state) and bin_state.closed is None:
+        closes_before = self.close_count()
+        if (self.runs_rule(bin_state) or bin_state.full()) and bin_state.closed is None:
             self.close(bin_state, line)
         if self.store_limit and self.store >= self.store_limit:
             for other in self.bins:
                 if other.open and other.closed is None:
                     self.close(other, line)
-        if self.close_idle and sum(other.closes for other in self.bins) != closes and not self.stall:
-            self.emit("idle", line, cycles=self.close_idle)
+        self.settle_close(closes_before, line)
 
     def malformed_beat(self, data, line):
         if self.stall:
@@ -569,6 +580,7 @@ class Model:
         self.emit("beat", line, user=1, data=data, stall=0)
 
         if opcode == OPCODE_FLUSH:
+            closes_before = self.close_count()
             for bin_state in self.bins:
                 if not bin_state.open:
                     continue
@@ -577,6 +589,7 @@ class Model:
                 else:
                     bin_state.flush_pending = True
             self.answer(opcode, 0, RESULT_DONE, 0, FULL_MASK, line)
+            self.settle_close(closes_before, line)
             return
         if opcode not in (OPCODE_READ, OPCODE_WRITE):
             self.answer(opcode, register, RESULT_UNKNOWN_OPCODE, 0, FULL_MASK, line)
@@ -813,7 +826,7 @@ class Model:
                        [bin_state.generations for bin_state in self.bins])
 
 
-def run_case(text, bins=DEFAULT_BINS, close_idle=0):
+def run_case(text, bins=DEFAULT_BINS, close_idle=CLOSE_IDLE):
     return Model(bins, close_idle).run(parse_case(text))
 
 

@@ -171,8 +171,118 @@ def test_sync_before_arrival_behind_draining_close():
     kinds = [step.kind for step in outcome.steps]
     position = kinds.index("sync")
     assert outcome.steps[position].fields == {"bin": 0, "count": 1}
-    assert outcome.steps[position + 1].kind == "beat"
+
+    # The held-back flush closes at the drain end, so the stream rests first
+    assert outcome.steps[position + 1].kind == "idle"
+    assert outcome.steps[position + 2].kind == "beat"
     assert generation_sizes(outcome, 0) == [1, 1, 1]
+
+
+# ----------------------------------------------------------------------------
+# Close window
+# ----------------------------------------------------------------------------
+
+def step_kinds(outcome):
+    return [step.kind for step in outcome.steps]
+
+
+def test_stream_rests_after_runs_close():
+    outcome = run("write DRAIN_RUNS 1\nwatermark 100\nsequence 0x2F 10 -1 0x10 0x20\nflush\n")
+    kinds = step_kinds(outcome)
+    beats = [index for index, kind in enumerate(kinds) if kind == "beat"]
+    eighth = beats[2 + 7]
+    assert kinds[eighth + 1] == "idle"
+    assert outcome.steps[eighth + 1].fields == {"cycles": vws_model.CLOSE_IDLE}
+    assert kinds[eighth + 2] == "beat"
+
+    # The closing flush is held back behind the draining 8, so it needs no rest of its own
+    assert kinds.count("idle") == 1
+    assert generation_sizes(outcome, 1) == [8, 2]
+
+
+def test_stream_rests_after_closing_flush_only():
+    outcome = run("watermark 100\nflush\nvictim 0x40 1 1\nflush\nvictim 0x41 2 2\nwait\nflush\n")
+    kinds = step_kinds(outcome)
+    flushes = [index for index, step in enumerate(outcome.steps)
+               if step.kind == "beat" and step.fields["data"] >> 120 == vws_model.OPCODE_FLUSH]
+    assert kinds[flushes[0] + 1] == "beat"
+    assert kinds[flushes[1] + 1] == "idle"
+    assert generation_sizes(outcome, 2) == [1, 1]
+
+
+def test_stream_rests_after_store_limit_close():
+    outcome = run("write DRAIN_RUNS 0\nwrite STORE_LIMIT 2\nwatermark 1\nvictim 0 1 5\nvictim 0x20 2 5\n"
+                  "victim 0x40 3 5\nwatermark 10\n")
+    assert step_kinds(outcome)[-7:] == ["beat", "beat", "idle", "beat", "idle", "watermark", "wait"]
+    assert generation_sizes(outcome, 0) == [1]
+    assert generation_sizes(outcome, 1) == [1]
+    assert generation_sizes(outcome, 2) == [1]
+
+
+def test_close_idle_zero_emits_no_rest():
+    text = PREAMBLE + "write DRAIN_RUNS 1\nwatermark 100\nsequence 0x2F 10 -1 0x10 0x20\nflush\n"
+    outcome = vws_model.run_case(text, 8, close_idle=0)
+    assert "idle" not in step_kinds(outcome)
+    assert generation_sizes(outcome, 1) == [8, 2]
+
+
+# ----------------------------------------------------------------------------
+# Full bin
+# ----------------------------------------------------------------------------
+
+def test_full_bin_closes_its_open_generation():
+    outcome = run("""
+        write DRAIN_RUNS 0
+        write STORE_LIMIT 0
+        watermark 1000
+        sequence 0 32 1 0x100 10
+        sequence 0x100 32 1 0x120 42
+        sequence 0x200 32 1 0x140 74
+        sequence 0x300 32 1 0x160 106
+        victim 0x10 0x200 200
+        flush
+        """)
+    assert generation_sizes(outcome, 0) == [128, 1]
+
+    # Victim 129 finds the bin full and waits for the drain of the 128
+    kinds = step_kinds(outcome)
+    beats = [index for index, kind in enumerate(kinds) if kind == "beat"]
+    last_victim = beats[3 + 128]
+    assert kinds[last_victim - 3:last_victim] == ["beat", "idle", "sync"]
+    assert outcome.steps[last_victim - 1].fields == {"bin": 0, "count": 128}
+
+
+def test_partial_run_leaves_room_for_fewer_victims():
+    outcome = run("""
+        write DRAIN_RUNS 0
+        write STORE_LIMIT 0
+        watermark 1000
+        sequence 0 13 1 0x400 3000
+        flush
+        sequence 0x100 32 1 0x410 1100
+        sequence 0x200 32 1 0x430 1100
+        sequence 0x300 32 1 0x450 1100
+        sequence 0x000 16 1 0x470 1100
+        victim 0x10 0x480 1200
+        watermark 4000 100
+        sequence 0x100 15 1 0x490 1300
+        wait
+        """)
+
+    # Two regions of the closed 13 and 14 runs fill the bin at 112 victims
+    beats = [step for step in outcome.steps if step.kind == "beat" and not step.fields["user"]]
+    stalled = [step for step in beats if step.fields["stall"]]
+    assert len(stalled) == 1
+    assert stalled[0].fields["data"] & 0xFFFFFFFFFF == 0x10
+    assert stalled[0].fields["stall"] == 2
+
+    # The drain frees the regions, so the bin is no longer full and stays open
+    assert generation_sizes(outcome, 0) == [13, 128]
+
+
+def test_full_bin_that_never_drains_is_refused():
+    with pytest.raises(vws_model.CaseError, match="can never enter"):
+        run("write DRAIN_RUNS 0\nwrite STORE_LIMIT 0\nsequence 0 129 0 0 1\n")
 
 
 # ----------------------------------------------------------------------------
@@ -261,7 +371,7 @@ def test_store_double_error_drops_page():
     ("victim 1 1 1\n", "DRAIN_AGE"),
     ("write DRAIN_AGE 0\nwrite DRAIN_RUNS 0\nsequence 0 8 1 0 1\nwrite DRAIN_RUNS 1\n", "at once"),
     ("write DRAIN_AGE 0\nwatermark 1\nvictim 1 1 1\nflush\nreuse 1\n", "reuse"),
-    ("write DRAIN_AGE 0\nwrite DRAIN_RUNS 0\nwrite STORE_LIMIT 0\nsequence 0 129 0 0 1\n", "never close"),
+    ("write DRAIN_AGE 0\nwrite DRAIN_RUNS 0\nwrite STORE_LIMIT 0\nsequence 0 129 0 0 1\n", "can never enter"),
     ("write DRAIN_AGE 0\nfrobnicate 1\n", "unknown record"),
 ])
 def test_timing_dependent_or_bad_cases_are_refused(text, message):
