@@ -18,6 +18,7 @@ all: test
 
 include tests/unit/unit.mk
 include model/murphi/model.mk
+include tests/unit/front/front.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -28,7 +29,7 @@ test: ci
 
 ci: unit signoff-function
 
-unit: unit-infra
+unit: unit-infra unit-front
 
 # Function group of the sign-off on the RTL and benches
 signoff-function:
