@@ -19,6 +19,7 @@ all: test
 include tests/unit/unit.mk
 include model/murphi/model.mk
 include tests/unit/front/front.mk
+include tests/unit/sched/sched.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -29,7 +30,7 @@ test: ci
 
 ci: unit signoff-function
 
-unit: unit-infra unit-front
+unit: unit-infra unit-front unit-sched
 
 # Function group of the sign-off on the RTL and benches
 signoff-function:
