@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-CASE_BINS    ?= 8
+CASE_BINS ?= 6
 CASE_BUILD   := build/cases
 CASE_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CASE_PERIOD  := 1.25

@@ -7,7 +7,7 @@ package vws_pkg;
   // ------------------------------------------------------------------------
   // Sizing
   // ------------------------------------------------------------------------
-  localparam int NUM_BINS         = 8;
+  localparam int NUM_BINS         = 6;
   localparam int BIN_BITS         = 3;
   localparam int ADDRESS_BITS     = 40;
   localparam int FRAME_BITS       = 16;
