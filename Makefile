@@ -20,6 +20,7 @@ include tests/unit/unit.mk
 include model/murphi/model.mk
 include tests/unit/front/front.mk
 include tests/unit/sched/sched.mk
+include tests/unit/handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -30,7 +31,7 @@ test: ci
 
 ci: unit signoff-function
 
-unit: unit-infra unit-front unit-sched
+unit: unit-infra unit-front unit-sched unit-handoff
 
 # Function group of the sign-off on the RTL and benches
 signoff-function:

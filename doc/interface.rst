@@ -116,7 +116,7 @@ seen from the block.
      - out
      - 1
      - dev_clk
-     - completion accepted; low during dev_clk reset
+     - completion accepted; low during dev_clk reset and while the completion crossing is full
    * - completion_tag
      - in
      - 7
@@ -379,7 +379,10 @@ The device returns completion_tag equal to bits [62:56] of the page beat once
 it has written the page. A completion clears the in-flight entry with the same
 index and generation. A completion that matches no valid entry is dropped,
 STRAY_COMPLETION_COUNT is incremented and ERROR_STATUS bit 5 is set.
-completion_ready is high outside dev_clk reset.
+completion_ready is high outside dev_clk reset while the completion crossing,
+which holds eight completions, has room. The crossing drains at one
+completion per core cycle, so a burst at the full dev_clk rate sees
+completion_ready fall for about one cycle in five.
 
 6 Watermark
 ===========
@@ -528,7 +531,10 @@ to read ERROR_STATUS and reset the core_clk domain.
 
 Each reset input is asynchronous and active low. The minimum lengths are
 listed in the following table. A reset shorter than this leaves the block in
-an undefined state.
+an undefined state. The ready and valid outputs are registered, so they fall
+one cycle after the reset reaches the registers. A transfer in that cycle is
+still handled: a hand-off and a completion count, and a reuse request is
+answered with hold.
 
 .. list-table::
    :header-rows: 1

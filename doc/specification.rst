@@ -174,18 +174,19 @@ following table.
    * - count of pages handed off and not completed
      - dev_clk
      - dev reset and core_reset_dev together
-   * - completion crossing, write side
-     - dev_clk
-     - core_reset_dev
-   * - completion crossing, read side
-     - core_clk
-     - core reset
+   * - completion crossing, both sides
+     - dev_clk and core_clk
+     - dev reset and core_reset_dev together; during a core reset alone the read side empties the crossing by following the write pointer
    * - extent stream slice, uncommitted read position
      - dev_clk
      - dev reset
    * - everything else in the core_clk domain
      - core_clk
      - core reset
+
+The two reset pipelines of a domain pair must stay within about 3 ns of each
+other, so that a reset of both domains together reaches the dev side count
+and the core side in the same window. Both pipelines have two stages.
 
 The minimum reset length is 16 cycles of every clock that a reset must clear.
 Assertion reaches the pipelines at once, and the two pipeline stages and the
