@@ -277,7 +277,9 @@ four beats in its pipeline. A victim waits at the head of ingress, in stream
 order, when the store is full (512 victims held) or when its bin is full, and
 a configuration beat waits there while an earlier answer waits on
 status_tready. The beats behind a waiting beat fill the pipeline, so at most
-three more beats are accepted before victim_tready falls. After a
+three more beats are accepted before victim_tready falls. A malformed beat is
+dropped when it is decoded and takes no place in the pipeline, so it is not
+counted among the three. After a
 configuration beat is accepted, victim_tready stays low until its answer has
 been accepted on the status stream. A bin is full
 when each of its 16 run regions holds a written run or is reserved for the

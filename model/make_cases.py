@@ -43,7 +43,7 @@ def step_word(step):
     fields = step.fields
     if step.kind == "beat":
         return word(KIND_BEAT, step.line, data=(0, fields["data"]), user=(128, fields["user"]),
-                    stall=(160, fields["stall"]))
+                    behind=(129, fields["behind"]), stall=(160, fields["stall"]))
     if step.kind == "watermark":
         return word(KIND_WATERMARK, step.line, lsn=(0, fields["lsn"]), delay=(64, fields["delay"]))
     if step.kind == "wait":

@@ -14,7 +14,7 @@ CASE_LIMIT   := 60
 CASE_RUNS := \
   +cases=sequential_granules,equal_address~+seed=1 \
   +cases=random_bins,store_limit~+seed=2~+gaps=20~+backpressure=20 \
-  +cases=configuration,malformed_beats,error_inject,watermark_hold,full_bin~+seed=3~+gaps=10~+backpressure=40
+  +cases=configuration,malformed_beats,error_inject,watermark_hold,stalled_victim,full_bin~+seed=3~+gaps=10~+backpressure=40
 
 CASE_VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module vws_case_tb
 

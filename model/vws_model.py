@@ -106,6 +106,8 @@ def parse_register(text, line):
     return parse_number(text, line)
 
 
+BEAT_RECORDS = {"victim", "malformed", "beat", "read", "write", "flush", "config"}
+
 RECORD_ARGUMENTS = {
     "victim":      (3, 3),
     "malformed":   (4, 4),
@@ -327,6 +329,7 @@ class Model:
         self.injection          = None
         self.injection_lagging  = False
         self.stall              = None
+        self.backlog            = []
 
         self.steps    = []
         self.statuses = []
@@ -354,6 +357,17 @@ class Model:
         step = Step(kind, line, fields)
         self.steps.append(step)
         return step
+
+    def beat_step(self, line, user, data):
+        return self.emit("beat", line, user=user, data=data, stall=0, behind=0)
+
+    def offer(self, user, data, line, process):
+        """Process a beat, or queue it behind a victim that waits for room in its bin."""
+        if not self.stall:
+            process(None)
+            return
+        step = self.emit("beat", line, user=user, data=data, stall=0, behind=1)
+        self.backlog.append((process, step, line))
 
     def saturate(self, value):
         return min(value, 0xFFFF)
@@ -503,9 +517,7 @@ class Model:
             needed.update(other.index for other in self.draining_bins())
         return [self.bins[index] for index in sorted(needed)]
 
-    def victim(self, address, frame, lsn, line):
-        if self.stall:
-            raise CaseError(line, "a beat follows a stalled victim before the watermark that frees it")
+    def victim(self, address, frame, lsn, line, step=None):
         if self.drain_age != 0:
             raise CaseError(line, "DRAIN_AGE must be 0 before the first victim, or closing depends on timing")
         if not 0 <= address < (1 << 40) or not 0 <= frame < (1 << 16) or not 0 <= lsn < (1 << 64):
@@ -519,13 +531,16 @@ class Model:
         if self.store + 1 > STORE_SLOTS:
             raise CaseError(line, "the case overfills the store")
 
-        data = address | (frame << 40) | (lsn << 56)
-        step = self.emit("beat", line, user=0, data=data, stall=0)
+        behind = step is not None
+        if not behind:
+            step = self.beat_step(line, 0, address | (frame << 40) | (lsn << 56))
         victim = Victim(address, frame, lsn, self.arrival_order)
         self.arrival_order += 1
 
         if bin_state.full():
             if bin_state.pending:
+                if behind:
+                    raise CaseError(line, "a victim behind a stalled victim finds its own bin full")
                 self.stall = (victim, bin_state, step, line)
                 return
             raise CaseError(line, f"internal: bin {bin_state.index} is full with an open generation that did not close")
@@ -552,10 +567,9 @@ class Model:
                     self.close(other, line)
         self.settle_close(closes_before, line)
 
-    def malformed_beat(self, data, line):
-        if self.stall:
-            raise CaseError(line, "a beat follows a stalled victim before the watermark that frees it")
-        self.emit("beat", line, user=0, data=data, stall=0)
+    def malformed_beat(self, data, line, step=None):
+        if step is None:
+            self.beat_step(line, 0, data)
         self.malformed = self.saturate(self.malformed + 1)
         self.error_status |= ERROR_MALFORMED
 
@@ -563,9 +577,7 @@ class Model:
     # Configuration beats
     # ------------------------------------------------------------------------
 
-    def configuration(self, opcode, register, value, data, line):
-        if self.stall:
-            raise CaseError(line, "a beat follows a stalled victim before the watermark that frees it")
+    def configuration(self, opcode, register, value, data, line, step=None):
         known = register in REGISTER_BY_INDEX
 
         # Settle what the answer or the new threshold depends on
@@ -577,7 +589,8 @@ class Model:
         if opcode == OPCODE_WRITE and register == 0x05 and value & 0x8:
             self.sync_all(line)
 
-        self.emit("beat", line, user=1, data=data, stall=0)
+        if step is None:
+            self.beat_step(line, 1, data)
 
         if opcode == OPCODE_FLUSH:
             closes_before = self.close_count()
@@ -722,10 +735,28 @@ class Model:
             pages = len(bin_state.closed.entries)
             if self.close_held_back(bin_state, stall_line, self.store - self.draining_pages(), self.store - pages):
                 raise CaseError(stall_line, "a stalled victim meets a held-back close, so its generation depends on timing")
-            step.fields["stall"] = self.watermark_records
             self.stall = None
-            self.drain_set([bin_state], line)
+            backlog, self.backlog = self.backlog, []
+            step.fields["stall"] = self.watermark_records
+            for _, behind_step, _ in backlog:
+                behind_step.fields["stall"] = self.watermark_records
+
+            # The victim enters as soon as the drain frees a region, so the bin
+            # keeps its draining generation and the occupancy lies between the bounds.
+            high = self.store + 1
+            low = high - self.draining_pages()
+            if self.store_limit and low < self.store_limit <= high:
+                raise CaseError(stall_line, "STORE_LIMIT decides a close while the stalled victim's drain is in progress")
+            mark = len(self.steps)
             self.accept(victim, bin_state, stall_line)
+
+            # Beats behind it are already at the port, so none may need a sync or a rest before it
+            for process, behind_step, behind_line in backlog:
+                if len(self.steps) != mark:
+                    raise CaseError(behind_line, f"the stream must rest before this beat, but it waits behind the victim of line {stall_line}")
+                process(behind_step)
+                if any(later.kind != "idle" for later in self.steps[mark:]):
+                    raise CaseError(behind_line, f"this beat needs a drain seen first, but it waits behind the victim of line {stall_line}")
 
     def wait(self, line):
         if self.stall:
@@ -770,39 +801,49 @@ class Model:
     # Case
     # ------------------------------------------------------------------------
 
+    def beat_record(self, kind, args, line):
+        if kind == "victim":
+            address, frame, lsn = args
+            if not 0 <= address < (1 << 40) or not 0 <= frame < (1 << 16) or not 0 <= lsn < (1 << 64):
+                raise CaseError(line, "victim field out of range")
+            self.offer(0, address | (frame << 40) | (lsn << 56), line,
+                       lambda step: self.victim(address, frame, lsn, line, step))
+            return
+        if kind == "malformed":
+            address, frame, lsn, opcode = args
+            if not 1 <= opcode <= 0xFF:
+                raise CaseError(line, "a malformed victim needs an opcode of 1 to 255")
+            user, data = 0, address | (frame << 40) | (lsn << 56) | (opcode << 120)
+        elif kind == "beat":
+            user, data = args
+            if user not in (0, 1) or not 0 <= data < (1 << 128):
+                raise CaseError(line, "beat takes a TUSER bit and 128 data bits")
+        elif kind == "read":
+            user, data = 1, (OPCODE_READ << 120) | ((args[0] & 0xFF) << 32)
+        elif kind == "write":
+            register, value = args
+            user, data = 1, (OPCODE_WRITE << 120) | ((register & 0xFF) << 32) | (value & DATA_MASK)
+        elif kind == "flush":
+            user, data = 1, OPCODE_FLUSH << 120
+        else:
+            opcode, register, value = args
+            user, data = 1, ((opcode & 0xFF) << 120) | ((register & 0xFF) << 32) | (value & DATA_MASK)
+
+        opcode = data >> 120
+        if user:
+            process = lambda step: self.configuration(opcode, (data >> 32) & 0xFF, data & DATA_MASK, data, line, step)
+        elif opcode:
+            process = lambda step: self.malformed_beat(data, line, step)
+        else:
+            process = lambda step: self.victim(data & ((1 << 40) - 1), (data >> 40) & 0xFFFF,
+                                               (data >> 56) & ((1 << 64) - 1), line, step)
+        self.offer(user, data, line, process)
+
     def run(self, records):
         for record in expand(records):
             kind, args, line = record.kind, record.args, record.line
-            if kind == "victim":
-                self.victim(*args, line)
-            elif kind == "malformed":
-                address, frame, lsn, opcode = args
-                if not 1 <= opcode <= 0xFF:
-                    raise CaseError(line, "a malformed victim needs an opcode of 1 to 255")
-                self.malformed_beat(address | (frame << 40) | (lsn << 56) | (opcode << 120), line)
-            elif kind == "beat":
-                user, data = args
-                if user not in (0, 1) or not 0 <= data < (1 << 128):
-                    raise CaseError(line, "beat takes a TUSER bit and 128 data bits")
-                opcode = data >> 120
-                if user:
-                    self.configuration(opcode, (data >> 32) & 0xFF, data & DATA_MASK, data, line)
-                elif opcode:
-                    self.malformed_beat(data, line)
-                else:
-                    self.victim(data & ((1 << 40) - 1), (data >> 40) & 0xFFFF, (data >> 56) & ((1 << 64) - 1), line)
-            elif kind == "read":
-                self.configuration(OPCODE_READ, args[0], 0, (OPCODE_READ << 120) | (args[0] << 32), line)
-            elif kind == "write":
-                register, value = args
-                value &= DATA_MASK
-                self.configuration(OPCODE_WRITE, register, value, (OPCODE_WRITE << 120) | (register << 32) | value, line)
-            elif kind == "flush":
-                self.configuration(OPCODE_FLUSH, 0, 0, OPCODE_FLUSH << 120, line)
-            elif kind == "config":
-                opcode, register, value = args
-                self.configuration(opcode & 0xFF, register & 0xFF, value & DATA_MASK,
-                                   ((opcode & 0xFF) << 120) | ((register & 0xFF) << 32) | (value & DATA_MASK), line)
+            if kind in BEAT_RECORDS:
+                self.beat_record(kind, args, line)
             elif kind == "watermark":
                 self.set_watermark(args[0], args[1] if len(args) > 1 else 0, line)
             elif kind == "wait":
@@ -814,6 +855,8 @@ class Model:
             elif kind == "stray":
                 self.stray_completion(args[0], line)
             elif kind == "idle":
+                if self.backlog:
+                    raise CaseError(line, "an idle stream behind beats that wait at the port")
                 self.emit("idle", line, cycles=args[0])
 
         # Every case ends with its completions returned and the block quiet

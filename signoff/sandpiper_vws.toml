@@ -180,4 +180,4 @@ top      = "vws_case_tb"
 files    = ["tb/vws_case_tb.sv"]
 plusargs = ["+cases=sequential_granules,equal_address +seed=1",
             "+cases=random_bins,store_limit +seed=2 +gaps=20 +backpressure=20",
-            "+cases=configuration,malformed_beats,error_inject,watermark_hold,full_bin +seed=3 +gaps=10 +backpressure=40"]
+            "+cases=configuration,malformed_beats,error_inject,watermark_hold,stalled_victim,full_bin +seed=3 +gaps=10 +backpressure=40"]

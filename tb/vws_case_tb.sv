@@ -16,7 +16,11 @@ module vws_case_tb;
     localparam int RESET_CYCLES  = 24;
     localparam int SETTLE_CYCLES = 64;
     localparam int STALL_LIMIT   = 3000;
-    localparam int HEAD_CYCLES   = 32;
+    localparam int HOLD_CYCLES   = 32;
+    localparam int BEHIND_LIMIT  = 3;
+    localparam int RESET_QUIET   = 18;
+    localparam int CROSSING_SIZE = 8;
+    localparam int CROSSING_TIME = 80;
 
     localparam logic [7:0] KIND_HEADER      = 8'h01;
     localparam logic [7:0] KIND_BEAT        = 8'h10;
@@ -193,23 +197,65 @@ module vws_case_tb;
     int beat_index     = 0;
     int beat_gap       = 0;
     int beats_accepted = 0;
-    realtime accepted_at = 0.0;
+    realtime offered_at = 0.0;
     int watermark_epoch;
+    realtime watermark_at = 0.0;
+
+    // Victim waiting for room in its bin, and the beats accepted behind it
+    int waiting_epoch = 0;
+    int waiting_line  = 0;
+    int behind_count  = 0;
+
+    // Configuration beat whose answer is still due
+    int answers_due     = 0;
+    int answer_line     = 0;
+    bit answer_reported = 1'b0;
 
     always @(posedge core_clk) begin
         if (resetting) begin
             beat_active = 1'b0;
             beat_gap = 0;
+            waiting_epoch = 0;
+            answers_due = 0;
             victim_tvalid <= 1'b0;
         end
         else begin
+            // victim_tready stays low from the cycle after a configuration beat is
+            // accepted up to and including the cycle in which its answer is accepted
+            if (answers_due > 0 && victim_tready && !answer_reported) begin
+                fail($sformatf("victim_tready high before the answer to the configuration beat of line %0d was accepted",
+                               answer_line));
+                answer_reported = 1'b1;
+            end
+            if (status_tvalid && status_tready && answers_due > 0) begin
+                answers_due = answers_due - 1;
+            end
+
+            // The waiting victim cannot enter before the watermark that frees it has been driven
+            if (waiting_epoch != 0 && watermark_epoch >= waiting_epoch && $realtime > watermark_at) begin
+                waiting_epoch = 0;
+            end
+
             if (beat_active && victim_tvalid && victim_tready) begin
-                if (status_tvalid && !status_tready) begin
-                    fail($sformatf("line %0d: beat accepted while a status answer waits", image[beat_index][223:192]));
+                if (waiting_epoch != 0) begin
+                    behind_count = behind_count + 1;
+                    if (behind_count == BEHIND_LIMIT + 1) begin
+                        fail($sformatf("line %0d: %0d beats accepted behind the victim of line %0d while it waits for room in its bin",
+                                       image[beat_index][223:192], behind_count, waiting_line));
+                    end
+                end
+                if (image[beat_index][191:160] != 0 && !image[beat_index][129]) begin
+                    waiting_epoch = int'(image[beat_index][191:160]);
+                    waiting_line = int'(image[beat_index][223:192]);
+                    behind_count = 0;
+                end
+                if (image[beat_index][128]) begin
+                    answers_due = answers_due + 1;
+                    answer_line = int'(image[beat_index][223:192]);
+                    answer_reported = 1'b0;
                 end
                 beat_active = 1'b0;
                 beats_accepted = beats_accepted + 1;
-                accepted_at = $realtime;
                 progress = progress + 1;
             end
             if (!beat_active) begin
@@ -223,6 +269,7 @@ module vws_case_tb;
                     victim_tuser <= image[beat_index][128];
                     victim_tvalid <= 1'b1;
                     beat_active = 1'b1;
+                    offered_at = $realtime;
                     if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
                         beat_gap = $urandom_range(3, 1);
                     end
@@ -368,15 +415,35 @@ module vws_case_tb;
     // Completions
     // ========================================================================
 
+    // Completions accepted in the last CROSSING_TIME dev cycles, which the crossing may still hold
+    longint      crossing_times [$];
+    bit          crossing_ready_seen;
+    bit          crossing_reported;
+
     always @(posedge dev_clk) begin
         if (resetting) begin
             completion_busy = 1'b0;
             completion_valid <= 1'b0;
+            crossing_times.delete();
+            crossing_ready_seen = 1'b0;
+            crossing_reported = 1'b0;
         end
         else begin
+            while (crossing_times.size() > 0 && crossing_times[0] + longint'(CROSSING_TIME) <= dev_cycle) begin
+                void'(crossing_times.pop_front());
+            end
+            if (completion_ready) begin
+                crossing_ready_seen = 1'b1;
+            end
+            else if (crossing_ready_seen && crossing_times.size() < CROSSING_SIZE && !crossing_reported) begin
+                fail($sformatf("completion_ready low with %0d completions accepted in the last %0d dev cycles",
+                               crossing_times.size(), CROSSING_TIME));
+                crossing_reported = 1'b1;
+            end
             if (completion_busy && completion_valid && completion_ready) begin
                 completion_busy = 1'b0;
                 completion_valid <= 1'b0;
+                crossing_times.push_back(dev_cycle);
                 progress = progress + 1;
             end
             if (!completion_busy) begin
@@ -428,6 +495,52 @@ module vws_case_tb;
                 fail("reuse_request_ready low outside reset");
             end
             reuse_pipe = {reuse_pipe[1:0], reuse_request_valid && reuse_request_ready};
+        end
+    end
+
+    // ========================================================================
+    // Outputs in reset
+    // ========================================================================
+
+    // A reset of the minimum length reaches every register, and the registered
+    // ready and valid outputs follow one cycle later.
+    int core_reset_cycles = 0;
+    int dev_reset_cycles  = 0;
+    bit core_reset_failed;
+    bit dev_reset_failed;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            core_reset_cycles = 0;
+        end
+        else begin
+            core_reset_cycles = core_reset_cycles + 1;
+            if (core_reset_cycles == 1) begin
+                core_reset_failed = 1'b0;
+            end
+            if (core_reset_cycles >= RESET_QUIET && !core_reset_failed
+                    && (victim_tready || status_tvalid || reuse_request_ready || reuse_response_valid)) begin
+                core_reset_failed = 1'b1;
+                fail($sformatf("cycle %0d of a core_clk reset: victim_tready %0d status_tvalid %0d reuse_request_ready %0d reuse_response_valid %0d",
+                               core_reset_cycles, victim_tready, status_tvalid, reuse_request_ready, reuse_response_valid));
+            end
+        end
+    end
+
+    always @(posedge dev_clk) begin
+        if (dev_rst_n) begin
+            dev_reset_cycles = 0;
+        end
+        else begin
+            dev_reset_cycles = dev_reset_cycles + 1;
+            if (dev_reset_cycles == 1) begin
+                dev_reset_failed = 1'b0;
+            end
+            if (dev_reset_cycles >= RESET_QUIET && !dev_reset_failed && (completion_ready || extent_tvalid)) begin
+                dev_reset_failed = 1'b1;
+                fail($sformatf("cycle %0d of a dev_clk reset: completion_ready %0d extent_tvalid %0d",
+                               dev_reset_cycles, completion_ready, extent_tvalid));
+            end
         end
     end
 
@@ -495,6 +608,10 @@ module vws_case_tb;
         repeat (2) @(posedge core_clk);
         resetting = 1'b0;
     endtask
+
+    function automatic bit stream_held();
+        return beat_active && image[beat_index][129] && $realtime - offered_at >= HOLD_CYCLES * core_period;
+    endfunction
 
     task automatic wait_stream();
         while (beat_queue.size() != 0 || beat_active) begin
@@ -616,30 +733,29 @@ module vws_case_tb;
                         status_index = status_index + 1;
                     end
                     beat_queue.push_back(index);
-                    while (beat_queue.size() > 4) begin
+
+                    // Beats behind a waiting victim are all queued, or the watermark behind them is never reached
+                    while (beat_queue.size() > 4 && !word[129]) begin
                         @(posedge core_clk);
                     end
                 end
                 KIND_WATERMARK: begin
-                    while (beat_queue.size() != 0) begin
+                    // Beats behind a waiting victim stay at the port, so the stream counts as
+                    // held once one of them has been offered for HOLD_CYCLES.
+                    while (beat_queue.size() != 0 && !stream_held()) begin
                         @(posedge core_clk);
                     end
-                    repeat (int'(word[95:64])) @(posedge core_clk);
-
-                    // A victim stalled at a full bin may sit at the head of ingress, but then
-                    // victim_tready must be low; checked only once it has had time to get there.
-                    if (!beat_active && int'(image[beat_index][191:160]) == watermark_epoch + 1
-                            && $realtime - accepted_at >= HEAD_CYCLES * core_period) begin
-                        #(core_period / 4.0);
-                        if (victim_tready) begin
-                            fail($sformatf("line %0d: victim_tready high while the victim of line %0d waits for room in its bin",
-                                           line, image[beat_index][223:192]));
+                    if (waiting_epoch == watermark_epoch + 1) begin
+                        while (beat_active && !stream_held()) begin
+                            @(posedge core_clk);
                         end
                     end
+                    repeat (int'(word[95:64])) @(posedge core_clk);
                     @(posedge core_clk);
                     watermark_valid <= 1'b1;
                     watermark_lsn <= word[63:0];
                     watermark_epoch = watermark_epoch + 1;
+                    watermark_at = $realtime;
                     if (word[63:0] > watermark_highest) begin
                         watermark_highest = word[63:0];
                     end

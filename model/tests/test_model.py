@@ -280,6 +280,57 @@ def test_partial_run_leaves_room_for_fewer_victims():
     assert generation_sizes(outcome, 0) == [13, 128]
 
 
+def test_beats_behind_a_stalled_victim_follow_it():
+    outcome = run("""
+        write DRAIN_RUNS 16
+        watermark 1
+        sequence 0 128 0 0 10
+        victim 0x27600 0x200 20
+        victim 0x20 0x201 21
+        malformed 0x40 0x202 22 0x80
+        read VICTIM_COUNT
+        victim 0x27601 0x203 23
+        watermark 200 100
+        flush
+        """)
+    beats = [step for step in outcome.steps if step.kind == "beat"][-6:-1]
+    assert [step.fields["behind"] for step in beats] == [0, 1, 1, 1, 1]
+    assert [step.fields["stall"] for step in beats] == [2] * 5
+
+    # Processed after the waiting victim, in stream order
+    assert outcome.statuses[-2].data == 128 + 2
+    assert generation_sizes(outcome, 0) == [128, 2]
+    assert generation_sizes(outcome, 1) == [1]
+
+
+def test_stalled_victim_enters_while_its_bin_drains():
+    outcome = run("""
+        write DRAIN_RUNS 16
+        watermark 1
+        sequence 0 128 0 0 10
+        victim 0x27600 0x200 20
+        watermark 200 100
+        flush
+        """)
+
+    # The flush is held back behind the drain, so the stream needs no rest
+    assert step_kinds(outcome)[-3:] == ["watermark", "beat", "wait"]
+    assert generation_sizes(outcome, 0) == [128, 1]
+
+
+STALLED = "write DRAIN_RUNS 16\nwatermark 1\nvictim 0x20 1 5\nsequence 0 128 0 0 10\nvictim 0x27600 0x200 20\n"
+
+
+@pytest.mark.parametrize("behind, message", [
+    ("read STORE_OCCUPANCY\n", "needs a drain seen first"),
+    ("flush\nvictim 0x21 2 6\n", "must rest"),
+    ("victim 0x21 2 6\nidle 10\n", "idle stream"),
+])
+def test_beats_behind_a_stalled_victim_that_need_the_stream_held_are_refused(behind, message):
+    with pytest.raises(vws_model.CaseError, match=message):
+        run(STALLED + behind + "watermark 200\n")
+
+
 def test_full_bin_that_never_drains_is_refused():
     with pytest.raises(vws_model.CaseError, match="can never enter"):
         run("write DRAIN_RUNS 0\nwrite STORE_LIMIT 0\nsequence 0 129 0 0 1\n")
