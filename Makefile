@@ -21,6 +21,7 @@ include model/murphi/model.mk
 include tests/unit/front/front.mk
 include tests/unit/sched/sched.mk
 include tests/unit/handoff/handoff.mk
+include flow/flow.mk
 
 # ----------------------------------------------------------------------------
 # Tests

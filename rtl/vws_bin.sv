@@ -110,6 +110,7 @@ module vws_bin
     logic [SEQUENCE_BITS-1:0]                   first_sequence;
 
     // Generations
+    logic                regions_full;
     logic                closed_valid;
     logic [LSN_BITS-1:0] open_maximum;
     logic [LSN_BITS-1:0] closed_maximum;
@@ -134,7 +135,7 @@ module vws_bin
 
     assign can_close = !closed_valid
                      & ((open_count != '0) | (filling_count != '0) | (arrival_valid & !arrival_closing));
-    assign close_now = close_request & can_close;
+    assign close_now = (close_request | regions_full) & can_close;
 
     assign start         = pop & (writing_count == '0);
     assign start_closing = start & (closing_count != '0);
@@ -395,6 +396,18 @@ module vws_bin
         if (start) begin
             region_length[free_region] <= INDEX_BITS'(run_length - 1'b1);
             region_sequence[free_region] <= next_sequence;
+        end
+    end
+
+    // A full bin closes its open generation. The flag takes the count after
+    // this cycle's drain end, so that a bin full only with the drained
+    // generation's regions never closes the open one.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            regions_full <= 1'b0;
+        end
+        else begin
+            regions_full <= (allocated_count_next == REGION_COUNT_BITS'(RUNS_PER_BIN));
         end
     end
 

@@ -201,7 +201,7 @@ module vws_case_tb;
     int watermark_epoch;
     realtime watermark_at = 0.0;
 
-    // Victim waiting for room in its bin, and the beats accepted behind it
+    // Victim waiting for room in its bin, and the well-formed beats accepted behind it
     int waiting_epoch = 0;
     int waiting_line  = 0;
     int behind_count  = 0;
@@ -237,10 +237,11 @@ module vws_case_tb;
             end
 
             if (beat_active && victim_tvalid && victim_tready) begin
-                if (waiting_epoch != 0) begin
+                // A malformed beat is dropped at decode and takes no place in ingress
+                if (waiting_epoch != 0 && (image[beat_index][128] || image[beat_index][127:120] == 8'h00)) begin
                     behind_count = behind_count + 1;
                     if (behind_count == BEHIND_LIMIT + 1) begin
-                        fail($sformatf("line %0d: %0d beats accepted behind the victim of line %0d while it waits for room in its bin",
+                        fail($sformatf("line %0d: %0d well-formed beats accepted behind the victim of line %0d while it waits for room in its bin",
                                        image[beat_index][223:192], behind_count, waiting_line));
                     end
                 end

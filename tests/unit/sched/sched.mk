@@ -9,7 +9,7 @@ UNIT_SCHED_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SE
 UNIT_SCHED_RTL    := rtl/vws_pkg.sv rtl/vws_bin.sv rtl/vws_drain.sv rtl/vws_merge.sv rtl/vws_clock_gate.sv \
                      rtl/vws_secded_encode.sv rtl/vws_secded_decode.sv rtl/vws_sram_runbuf.sv
 UNIT_SCHED_MODELS := macros/fakeram7_128x64.sv $(UNIT_SCHED_CELLS)
-UNIT_SCHED_TESTS  := random order compare_cycle full_bin peak inject stall flush conditions sustained
+UNIT_SCHED_TESTS  := random order compare_cycle full_bin full_close peak inject stall flush conditions sustained
 UNIT_SCHED_SEEDS  := 1 2 3
 
 UNIT_SCHED_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN
@@ -68,7 +68,7 @@ unit-sched-xcheck:
 # ----------------------------------------------------------------------------
 
 UNIT_SCHED_BIN_COUNTS := 6 10
-UNIT_SCHED_BIN_TESTS  := random order full_bin peak inject
+UNIT_SCHED_BIN_TESTS  := random order full_bin full_close peak inject
 
 unit-sched-bins:
 	for bins in $(UNIT_SCHED_BIN_COUNTS); do \

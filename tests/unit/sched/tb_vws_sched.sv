@@ -267,6 +267,7 @@ module tb_vws_sched;
         longest_streak = 0;
         streak = 0;
         check_counts = 1'b1;
+        close_delay_worst = 0;
         verbose = $test$plusargs("verbose");
         slots_used = 0;
         for (int s = 0; s < 512; s++) begin
@@ -468,6 +469,119 @@ module tb_vws_sched;
                          && bin_units[b].bin.filling_count != RUN_LENGTH), $sformatf("bin %0d pop with no run", b));
                 report(!(bin_units[b].bin.pop && bin_units[b].bin.buffer_valid == '1 && !bin_units[b].bin.write_now),
                        $sformatf("bin %0d write buffer overflow", b));
+            end
+        end
+    end
+
+    // ========================================================================
+    // Generations seen from the ports
+    // ========================================================================
+
+    // Each close rule is evaluated here on the open generation as the driver
+    // sees it. Once one holds, with a victim open and no closed generation,
+    // the close must take effect within the window. A victim inserted in the
+    // cycle of a close belongs to the next generation, and close_taken
+    // follows the close by one cycle.
+    localparam int FULL_VICTIMS = RUNS_PER_BIN * RUN_LENGTH;
+    localparam int CLOSE_WINDOW = 8;
+
+    int generation_victims [NUM_BINS];
+    int generation_first [NUM_BINS];
+    bit generation_held [NUM_BINS];
+    bit flush_wanted [NUM_BINS];
+    bit previous_insert [NUM_BINS];
+    int condition_since [NUM_BINS];
+    int first_bin_closes [$];
+    int close_delay_worst;
+
+    always @(posedge clock) begin
+        for (int b = 0; b < NUM_BINS; b++) begin
+            if (reset) begin
+                generation_victims[b] = 0;
+                generation_first[b] = -1;
+                generation_held[b] = 1'b0;
+                flush_wanted[b] = 1'b0;
+                previous_insert[b] = 1'b0;
+                condition_since[b] = -1;
+                first_bin_closes.delete();
+            end
+            else begin
+                bit runs_rule;
+                bit age_rule;
+                bit store_rule;
+                bit condition;
+
+                // Close of the previous cycle
+                if (bin_close_taken[b]) begin
+                    int closing;
+                    closing = generation_victims[b] - int'(previous_insert[b]);
+                    report(closing > 0, $sformatf("bin %0d closed a generation with no victim", b));
+                    if (condition_since[b] >= 0 && cycle - 1 - condition_since[b] > close_delay_worst) begin
+                        close_delay_worst = cycle - 1 - condition_since[b];
+                    end
+                    if (b == 0) begin
+                        first_bin_closes.push_back(closing);
+                    end
+                    generation_victims[b] = int'(previous_insert[b]);
+                    generation_first[b] = previous_insert[b] ? cycle - 1 : -1;
+                    generation_held[b] = 1'b1;
+                    flush_wanted[b] = 1'b0;
+                    condition_since[b] = -1;
+                end
+                if (bin_drain_done[b]) begin
+                    generation_held[b] = 1'b0;
+                end
+
+                // Arrivals and flush of this cycle
+                if (insert_valid[b]) begin
+                    if (generation_victims[b] == 0) begin
+                        generation_first[b] = cycle;
+                    end
+                    generation_victims[b] = generation_victims[b] + 1;
+                end
+                previous_insert[b] = insert_valid[b];
+                if (flush && generation_victims[b] > 0) begin
+                    flush_wanted[b] = 1'b1;
+                end
+
+                // Close rules
+                runs_rule  = (drain_runs >= 5'd1) && (drain_runs <= 5'(RUNS_PER_BIN))
+                           && (generation_victims[b] >= RUN_LENGTH * int'(drain_runs));
+                age_rule   = (drain_age != '0) && (generation_first[b] >= 0)
+                           && (cycle - generation_first[b] >= int'(drain_age));
+                store_rule = (store_limit != '0) && (slots_used >= int'(store_limit));
+                condition  = !generation_held[b] && (generation_victims[b] > 0)
+                           && (runs_rule || age_rule || store_rule || flush_wanted[b]
+                               || generation_victims[b] >= FULL_VICTIMS);
+
+                if (!condition) begin
+                    condition_since[b] = -1;
+                end
+                else if (condition_since[b] == -1) begin
+                    condition_since[b] = cycle;
+                end
+                else if (condition_since[b] >= 0 && cycle - condition_since[b] > CLOSE_WINDOW) begin
+                    string rules;
+                    rules = "";
+                    if (runs_rule) begin
+                        rules = {rules, " runs"};
+                    end
+                    if (age_rule) begin
+                        rules = {rules, " age"};
+                    end
+                    if (store_rule) begin
+                        rules = {rules, " store"};
+                    end
+                    if (flush_wanted[b]) begin
+                        rules = {rules, " flush"};
+                    end
+                    if (generation_victims[b] >= FULL_VICTIMS) begin
+                        rules = {rules, " full"};
+                    end
+                    report(1'b0, $sformatf("bin %0d: close rule holds since cycle %0d without a close, %0d victims, rules%s",
+                                           b, condition_since[b], generation_victims[b], rules));
+                    condition_since[b] = -2;
+                end
             end
         end
     end
@@ -696,6 +810,84 @@ module tb_vws_sched;
             set_watermark(64'(victims));
             drain_everything(20000);
         end
+    endtask
+
+    task automatic wait_for_pages(int target, int limit);
+        int waited;
+        waited = 0;
+        while (delivered < target && waited < limit) begin
+            wait_cycles(1);
+            waited = waited + 1;
+        end
+    endtask
+
+    task automatic check_closes(string step, int expected [$]);
+        string seen;
+        seen = "";
+        foreach (first_bin_closes[i]) begin
+            seen = {seen, $sformatf(" %0d", first_bin_closes[i])};
+        end
+        report(first_bin_closes == expected, $sformatf("%s: closes of%s", step, seen));
+    endtask
+
+    // Thresholds off and no flush: only a full bin closes. The bin fills
+    // while the watermark is held, drains, fills again and keeps a partial
+    // generation open. Then a closed generation of 13 holds two regions
+    // while the open one fills the other 14, and its drain must leave the
+    // open generation open until it fills again.
+    task automatic test_full_close();
+        logic [ADDRESS_BITS-1:0] base;
+        int first;
+        base = ADDRESS_BITS'('h2000 * NUM_BINS);
+        drain_runs = 5'd0;
+        drain_age = 16'd0;
+        store_limit = 10'd0;
+        auto_watermark = 1'b0;
+        ready_percent = 100;
+        set_watermark(64'd0);
+
+        for (int n = 0; n < 2 * FULL_VICTIMS + 44; n++) begin
+            add_victim(base + ADDRESS_BITS'(32 * NUM_BINS * (n % 3) + $urandom_range(31)), 64'(n + 1));
+        end
+        wait_cycles(1000);
+        report(accepted == FULL_VICTIMS, $sformatf("held: %0d victims taken", accepted));
+        report(delivered == 0, "held: pages left with the watermark held");
+        check_closes("held", '{FULL_VICTIMS});
+
+        set_watermark(64'd10000);
+        wait_for_pages(2 * FULL_VICTIMS, 4000);
+        wait_cycles(1000);
+        report(accepted == 2 * FULL_VICTIMS + 44, $sformatf("released: %0d victims taken", accepted));
+        report(delivered == 2 * FULL_VICTIMS, $sformatf("released: %0d pages left", delivered));
+        check_closes("released", '{FULL_VICTIMS, FULL_VICTIMS});
+
+        pulse_flush();
+        wait_for_pages(2 * FULL_VICTIMS + 44, 2000);
+        report(delivered == 2 * FULL_VICTIMS + 44, $sformatf("flushed: %0d pages left", delivered));
+
+        first = accepted;
+        first_bin_closes.delete();
+        for (int n = 0; n < 13; n++) begin
+            add_victim(base + ADDRESS_BITS'(n), 64'd20000);
+        end
+        wait_cycles(60);
+        pulse_flush();
+        wait_cycles(40);
+        for (int n = 0; n < FULL_VICTIMS + 2; n++) begin
+            add_victim(base + ADDRESS_BITS'(32 * NUM_BINS + $urandom_range(31)), 64'd9000);
+        end
+        wait_cycles(1000);
+        report(accepted - first == 13 + FULL_VICTIMS - 2 * RUN_LENGTH, $sformatf("partial: %0d victims taken", accepted - first));
+        check_closes("partial", '{13});
+
+        set_watermark(64'd30000);
+        wait_for_pages(first + 13 + FULL_VICTIMS, 4000);
+        wait_cycles(1000);
+        report(accepted - first == 15 + FULL_VICTIMS, $sformatf("partial drained: %0d victims taken", accepted - first));
+        report(delivered - first == 13 + FULL_VICTIMS, $sformatf("partial drained: %0d pages left", delivered - first));
+        check_closes("partial drained", '{13, FULL_VICTIMS});
+
+        drain_everything(5000);
     endtask
 
     // Every bin filled while held, then released: rate while choosing. Each
@@ -955,6 +1147,7 @@ module tb_vws_sched;
             "order":         test_order(3000);
             "compare_cycle": test_compare_cycle();
             "full_bin":      test_full_bin(200);
+            "full_close":    test_full_close();
             "peak":          test_peak();
             "inject":        test_inject();
             "stall":         test_stall(1500);
@@ -968,6 +1161,7 @@ module tb_vws_sched;
             default:         report(1'b0, {"unknown test ", test_name});
         endcase
 
+        $display("FIGURE close_delay_worst %0d", close_delay_worst);
         $display("NOTE %s: %0d accepted, %0d delivered, %0d drains, %0d ties, %0d wrapped, %0d reordered, %0d cycles",
                  test_name, accepted, delivered, drains_seen, equal_ties, wrapped_drains, reordered_drains, cycle);
         if (errors == 0) begin

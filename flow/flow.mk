@@ -1,0 +1,122 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of sandpiper_vws
+# ============================================================================
+
+FLOW_THREADS ?= 8
+DESIGN_JSON  ?= design.json
+FLOW_SDC     ?= constraints/flow.sdc
+
+# The flow SDC sources its neighbours, so all of them count as its content
+FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+FLOW_BUILD   ?= build/flow
+FLOW_DB      := $(FLOW_BUILD)/db
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_ORFS_WORK    := $(FLOW_BUILD)/orfs
+FLOW_ORFS_RESULTS := $(FLOW_ORFS_WORK)/results/asap7/sandpiper_vws/base
+FLOW_ORFS_VARS := $(FLOW_ORFS_WORK)/objects/asap7/sandpiper_vws/base/vars.tcl
+FLOW_NETLIST := $(FLOW_ORFS_RESULTS)/1_2_yosys.v
+
+# The platform sets its own list, so the additions go on the command line.
+# DFFHQx4 has no scan twin. SLVT cells, at most 32 % of the block by the
+# specification, are left to repair and the clock tree.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_ORFS_WORK)) \
+  DESIGN_JSON=$(abspath $(DESIGN_JSON)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
+
+# Environment of every OpenROAD stage
+FLOW_STAGE_ENV = FLOW_DIR=$(abspath flow) FLOW_DB=$(abspath $(FLOW_DB)) \
+  FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) ORFS_VARS=$(abspath $(FLOW_ORFS_VARS)) DESIGN_NAME=sandpiper_vws \
+  FLOW_LIMITS=$(abspath signoff/sandpiper_vws.limits.toml)
+FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+FLOW_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(DESIGN_JSON))
+
+.PHONY: synth floorplan place ci-place flow-force
+flow-force:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs changes, not their dates: the
+# stamp is rewritten only when its content differs.
+define flow_content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+FLOW_SYNTH_INPUTS = flow/config.mk $(DESIGN_JSON) $(FLOW_RTL_FILES) $(FLOW_SDC_FILES)
+
+$(FLOW_STAMPS)/1_synth.sha: flow-force
+	$(call flow_content_stamp,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_NETLIST) $(FLOW_ORFS_VARS) &: $(FLOW_STAMPS)/1_synth.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_ORFS) clean_synth > $(FLOW_LOGS)/1_synth.log 2>&1
+	$(FLOW_ORFS) synth >> $(FLOW_LOGS)/1_synth.log 2>&1
+	$(FLOW_ORFS) vars >> $(FLOW_LOGS)/1_synth.log 2>&1
+	@touch $(FLOW_NETLIST) $(FLOW_ORFS_VARS)
+
+synth: $(FLOW_NETLIST) $(FLOW_ORFS_VARS)
+
+# ----------------------------------------------------------------------------
+# Stages after synthesis
+# ----------------------------------------------------------------------------
+
+FLOW_COMMON_INPUTS = flow/setup.tcl $(FLOW_ORFS_VARS)
+
+# stage name, script, inputs besides the script and the shared ones
+define flow_stage
+$(FLOW_STAMPS)/$(1).sha: flow-force | $(filter %.odb %.v,$(3))
+	$$(call flow_content_stamp,flow/$(2).tcl $(FLOW_COMMON_INPUTS) $(3))
+
+$(FLOW_DB)/$(1).odb: $(FLOW_STAMPS)/$(1).sha
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_OPENROAD) flow/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@test -f $$@
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC_FILES)))
+$(eval $(call flow_stage,2_2_macros,macros,$(FLOW_DB)/2_1_floorplan.odb))
+$(eval $(call flow_stage,2_3_pins,pins,$(FLOW_DB)/2_2_macros.odb))
+$(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_DB)/2_3_pins.odb))
+$(eval $(call flow_stage,2_5_scan_swap,scan_swap,$(FLOW_DB)/2_4_pdn.odb flow/units.tcl))
+$(eval $(call flow_stage,3_1_global_place,global_place,$(FLOW_DB)/2_5_scan_swap.odb $(FLOW_SDC_FILES)))
+$(eval $(call flow_stage,3_2_scan_stitch,scan_stitch,$(FLOW_DB)/3_1_global_place.odb $(FLOW_SDC_FILES)))
+$(eval $(call flow_stage,3_3_repair,repair,$(FLOW_DB)/3_2_scan_stitch.odb $(FLOW_SDC_FILES)))
+
+floorplan: $(FLOW_DB)/2_5_scan_swap.odb
+
+$(FLOW_STAMPS)/place_report.sha: flow-force | $(FLOW_DB)/3_3_repair.odb
+	$(call flow_content_stamp,flow/place_report.tcl flow/units.tcl $(FLOW_COMMON_INPUTS) $(FLOW_DB)/3_3_repair.odb)
+
+# The picture needs Qt, which runs without a display only off screen
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_STAMPS)/place_report.sha
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/place_report.tcl \
+	  > $(FLOW_LOGS)/place_report.log 2>&1 || { tail -20 $(FLOW_LOGS)/place_report.log; exit 1; }
+
+place: $(FLOW_DB)/3_3_repair.odb $(FLOW_REPORTS)/place_summary.txt
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci-place: $(FLOW_DB)/3_2_scan_stitch.odb
+	FLOW_CHECK_DB=$(abspath $(FLOW_DB))/3_2_scan_stitch.odb $(FLOW_OPENROAD) \
+	  scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
+	  || { grep '^Check' $(FLOW_LOGS)/check_floorplan.log; tail -5 $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	@grep '^Check' $(FLOW_LOGS)/check_floorplan.log
