@@ -8,7 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/sandpiper_vws.toml
 
-.PHONY: all test ci unit bench signoff-function signoff-early signoff clean
+.PHONY: all test ci unit signoff-function signoff-early clean
 
 all: test
 
@@ -30,13 +30,17 @@ include flow/flow.mk
 # The README's test command, and what CI runs
 test: ci
 
-ci: unit signoff-function
+ci: unit signoff-function ci-place signoff-early
 
 unit: unit-infra unit-front unit-sched unit-handoff
 
 # Function group of the sign-off on the RTL and benches
 signoff-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-function
+
+# Constraints and taps on the placed, stitched database
+signoff-early: ci-place
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/db/3_2_scan_stitch.odb --out build/signoff/ci-early
 
 clean:
 	rm -rf build/*

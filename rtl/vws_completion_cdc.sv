@@ -44,6 +44,7 @@ module vws_completion_cdc
     logic [POINTER_BITS-1:0] write_gray;
     logic [POINTER_BITS-1:0] read_gray_synced;
     logic [POINTER_BITS-1:0] read_pointer_seen;
+    logic [POINTER_BITS-1:0] stored_entries;
     logic [POINTER_BITS:0]   committed_entries;
 
     logic [POINTER_BITS-1:0] write_gray_synced;
@@ -99,9 +100,13 @@ module vws_completion_cdc
         read_pointer_seen <= to_binary(read_gray_synced);
     end
 
+    // Take the difference at pointer width so that it wraps. A size cast
+    // around the subtraction would widen the operands first.
+    assign stored_entries = write_pointer - read_pointer_seen;
+
     // Space for the completion in the port register and one more, so that
     // ready can be registered
-    assign committed_entries = (POINTER_BITS+1)'(write_pointer - read_pointer_seen)
+    assign committed_entries = (POINTER_BITS+1)'(stored_entries)
                                + (POINTER_BITS+1)'(completion_taken)
                                + (POINTER_BITS+1)'(completion_ready);
 

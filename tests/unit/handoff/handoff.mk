@@ -23,7 +23,7 @@ HANDOFF_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-f
 HANDOFF_LINT      := verilator --lint-only -Wall -Wno-SPECIFYIGN $(HANDOFF_TESTS)/handoff_lint.vlt
 
 HANDOFF_SEEDS     := 1 2 3
-HANDOFF_SCENARIOS := traffic dev_reset core_reset both_reset mixed sweep
+HANDOFF_SCENARIOS := traffic dev_reset core_reset both_reset mixed sweep completion_burst
 
 # Reset pipeline depths of core_clk and dev_clk, each side leading. A reset
 # of both domains together tolerates a core_clk pipeline up to about 3 ns

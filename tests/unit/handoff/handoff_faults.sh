@@ -38,6 +38,7 @@ faults=(
     "inject_once      handoff   +scenario=traffic           rtl/vws_extent_fifo.sv        s/assign inject_fifo_taken = write_valid \&\& inject_fifo_armed;/assign inject_fifo_taken = 1'b0;/"
     "completion_drop  handoff   +scenario=core_reset        rtl/vws_completion_cdc.sv     s/assign write_enable       = completion_taken \&\& !completion_drop;/assign write_enable       = completion_taken;/"
     "crossing_full    handoff   +scenario=traffic           rtl/vws_completion_cdc.sv     s/completion_ready <= committed_entries < (POINTER_BITS+1)'(DEPTH);/completion_ready <= 1'b1;/"
+    "crossing_wrap    handoff   +scenario=completion_burst  rtl/vws_completion_cdc.sv     s/(POINTER_BITS+1)'(stored_entries)/(POINTER_BITS+1)'(write_pointer - read_pointer_seen)/"
     "crossing_reset   handoff   +scenario=sweep,+sweep_last=0,+core_reset_stages=6,+dev_reset_stages=1 rtl/vws_completion_cdc.sv s/if (dev_reset \&\& core_reset_dev) begin/if (core_reset_dev) begin/"
 )
 

@@ -420,6 +420,7 @@ module tb_vws_handoff;
     bit                      port_stray;
     int                      strays_sent;
     int                      completions_sent;
+    bit                      completion_eager;
     bit                      stray_request;
     bit                      stray_taken;
     int                      strays_uncertain;
@@ -583,6 +584,14 @@ module tb_vws_handoff;
             end
             else if (pending_tag.size() != 0) begin
                 choice = $urandom_range(pending_tag.size() - 1, 0);
+                if (completion_eager) begin
+                    choice = 0;
+                    for (int index = pending_tag.size() - 1; index >= 0; index--) begin
+                        if (pending_due[index] <= dev_cycle) begin
+                            choice = index;
+                        end
+                    end
+                end
                 if (pending_due[choice] <= dev_cycle) begin
                     completion_valid <= 1'b1;
                     completion_tag <= pending_tag[choice];
@@ -823,6 +832,55 @@ module tb_vws_handoff;
     end
 
     // ========================================================================
+    // Completion crossing room
+    // ========================================================================
+
+    // completion_ready may fall only once the crossing, as the device side
+    // sees it, is about full. Whatever it holds was accepted within one
+    // pointer round trip and the drain of eight entries, well under the
+    // window.
+    localparam int CROSSING_ENTRIES = 8;
+    localparam int CROSSING_WINDOW  = 40;
+    localparam int RESET_SETTLE     = 8;
+
+    int crossing_cycle;
+    int crossing_accepts [$];
+    int crossing_settled;
+    int ready_low_cycles;
+    int burst_length;
+    int burst_longest;
+
+    always @(posedge dev_clock) begin
+        crossing_cycle = crossing_cycle + 1;
+        while (crossing_accepts.size() != 0 && crossing_accepts[0] + CROSSING_WINDOW <= crossing_cycle) begin
+            void'(crossing_accepts.pop_front());
+        end
+        if (dev_reset !== 1'b0 || core_reset_dev !== 1'b0) begin
+            crossing_settled = 0;
+        end
+        else if (crossing_settled < RESET_SETTLE) begin
+            crossing_settled = crossing_settled + 1;
+        end
+        if (powered_up && crossing_settled >= RESET_SETTLE && completion_ready === 1'b0) begin
+            check(crossing_accepts.size() >= CROSSING_ENTRIES - 2,
+                  $sformatf("completion_ready low with %0d completions accepted in the last %0d dev cycles",
+                            crossing_accepts.size(), CROSSING_WINDOW));
+            ready_low_cycles = ready_low_cycles + 1;
+        end
+        // A burst is the completions accepted while valid stays high
+        if (completion_valid && completion_ready) begin
+            crossing_accepts.push_back(crossing_cycle);
+            burst_length = burst_length + 1;
+            if (burst_length > burst_longest) begin
+                burst_longest = burst_length;
+            end
+        end
+        else if (!completion_valid) begin
+            burst_length = 0;
+        end
+    end
+
+    // ========================================================================
     // Port rules during resets
     // ========================================================================
 
@@ -1030,6 +1088,24 @@ module tb_vws_handoff;
         $display("full rate: %0d pages in %0d dev_clk cycles", pages, dev_cycle - first_cycle);
     endtask
 
+    // Full table with allocation waiting while completions come back at the
+    // full dev_clk rate, so that the crossing pointers wrap inside a burst
+    task automatic scenario_completion_burst();
+        tready_percent = 100;
+        writer_percent = 100;
+        length_minimum = 1;
+        length_maximum = EXTENT_PAGES;
+        completion_delay_minimum = 100;
+        completion_delay_maximum = 140;
+        completion_eager = 1'b1;
+        write_extents(150);
+        wait_quiet(20000);
+        completion_eager = 1'b0;
+        check(full_cycles > 200, $sformatf("the in-flight table was full for only %0d cycles", full_cycles));
+        check(burst_longest >= 2 * CROSSING_ENTRIES,
+              $sformatf("longest completion burst %0d", burst_longest));
+    endtask
+
     task automatic scenario_resets(bit core, bit dev);
         tready_percent = 60;
         writer_percent = 80;
@@ -1209,6 +1285,12 @@ module tb_vws_handoff;
         port_stray = 1'b0;
         strays_sent = 0;
         completions_sent = 0;
+        completion_eager = 1'b0;
+        crossing_cycle = 0;
+        crossing_settled = 0;
+        ready_low_cycles = 0;
+        burst_length = 0;
+        burst_longest = 0;
         stray_request = 1'b0;
         stray_request_tag = '0;
         forget_request = 1'b0;
@@ -1237,7 +1319,7 @@ module tb_vws_handoff;
         full_cycles = 0;
         requests_answered = 0;
         recoveries = 0;
-        crossing_checked = scenario == "traffic" || scenario == "dev_reset";
+        crossing_checked = scenario == "traffic" || scenario == "dev_reset" || scenario == "completion_burst";
         dev_reset_before = 1'b0;
         powered_up = 1'b0;
         fifo_ready_before = 1'b0;
@@ -1296,6 +1378,9 @@ module tb_vws_handoff;
         else if (scenario == "sweep") begin
             scenario_sweep();
         end
+        else if (scenario == "completion_burst") begin
+            scenario_completion_burst();
+        end
         else begin
             check(1'b0, {"unknown scenario ", scenario});
         end
@@ -1310,6 +1395,8 @@ module tb_vws_handoff;
                  mid_extent_dev_resets, mid_extent_core_resets, strays_seen, full_cycles, requests_answered);
         $display("first cycle after a reset: FIFO writes %0d, reuse requests %0d, completions %0d",
                  first_cycle_writes, first_cycle_requests, first_cycle_completions);
+        $display("completion port: longest burst %0d, cycles with completion_ready low %0d",
+                 burst_longest, ready_low_cycles);
         if (errors == 0) begin
             $display("PASS tb_vws_handoff %s seed %0d reset stages %0d/%0d", scenario, seed, core_reset_stages, dev_reset_stages);
         end
