@@ -59,11 +59,23 @@
   ],
   "bench": {
     "top": "sandpiper_vws_tb",
-    "files": [],
+    "files": [
+      "tb/sandpiper_vws_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=sequential +seed=2",
+      "+test=one_bin +seed=3",
+      "+test=resets +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=reuse +seed=6",
+      "+test=corners +seed=7",
+      "+test=secded +seed=8",
+      "+test=review +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vws_model.py",

@@ -2,9 +2,9 @@
 .. specification.rst : block specification of Sandpiper-VWS
 .. ============================================================================
 
-================================
+=================================
 Sandpiper-VWS block specification
-================================
+=================================
 
 1 Design
 ========
@@ -367,8 +367,115 @@ since the kit ships a stub for the 128x64 SRAM and a model with other ports
 for the register file. All macro pins lie on the left edge on M4, so each
 macro is oriented to face the logic that it serves.
 
-6 Verification
-==============
+6 Floorplan
+===========
+
+The outline is sized from the synthesized netlist by the floorplan stage
+(flow/floorplan.tcl). At six bins the standard cells take 11,035 um2 and the
+ten macros 5,444 um2. At the starting utilization of 53 % the core needs
+31,090 um2, and with an aspect of 1.6 that gives 516 rows of 0.27 um, so the
+core is 222.91 x 139.32 um. The die adds a margin of 2.16 um on each side.
+
+Data flows west to east, from the victim pins at the north-west corner to
+the extent pins at the north-east corner. The fabric hub abuts the north edge,
+so every wide interface sits there in the hub's order, west to east: victim
+stream, status, reuse check, watermark, completions, extent stream. Clocks,
+resets and test ports enter on the west edge, with the clock pins at its
+north end next to the two clock controllers.
+
+The macros are placed by query, as listed in the following table. Every
+macro pin lies on the left edge on M4, so the orientation decides which side
+faces the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macros
+     - Placement
+   * - run buffers (6)
+     - the south-west, in facing pairs, each pair sharing a channel where its two sorters sit
+   * - store banks (2)
+     - a facing pair in the centre, between ingress and coalescer
+   * - FIFO register files (2)
+     - one column under the extent pins, F0 above F1, unrotated, pins facing west, the top at least 14 um below the north edge, a channel of about 10 um on the west side
+
+Macros lie one halo (2.16 um) from the core edge or at least 14 um from it,
+because rows under 14 um beside a macro get no taps. The north band behind
+the pins holds the interface registers. Signals route on M2 to M7.
+
+7 Power grid
+============
+
+The grid has M1 and M2 followpins, M5 vertical and M6 horizontal straps, and
+a ring with straps around every macro. The supply pins are on the M6 straps.
+The static drop limit is 3 % of the supply on each rail, with the macros
+taken at 1.6 mW (256x128), 0.7 mW (128x64) and 0.6 mW (64x64). The block is
+the only level, so it takes the whole limit.
+
+8 Clock tree and scan
+=====================
+
+Each domain has its own tree from its controller's output, built with the
+clock wire RC of M5 and M6, with at most 350 ps of insertion delay and 80 ps
+of skew in every mode. The insertion budget is 90 ps in the controller,
+100 ps of trunk and 160 ps of tree and clock gate. Every cell on a clock path
+is SLVT, because the same path in RVT estimates at 440 to 500 ps. SRAM clock
+pins are hung on the register tree. Clock gates (ICG cells with the test
+enable on test_scan_enable) gate the sorter banks, the run heads, groups of
+eight in-flight entries and the configuration registers.
+
+Flip-flops are mapped to DFFHQN cells and swapped to SDFH cells after the
+floorplan, then stitched by location after global placement into 10 chains
+on core_clk and one on dev_clk. SDFH has only QN, so chains invert. The
+flip-flops of the clock controllers and reset synchronizers and the first
+stage of every synchronizer stay off the chains, and no chain ends on a
+synchronizer's first stage. SLVT stays at or below 32 % of all cells, clock
+cells included.
+
+9 Timing budgets
+================
+
+The slow corner is SS at 0.63 V and 100 C with 5 % derate on cells and nets
+and 10 % on the SRAMs, which have typical views only. Setup uncertainty is 3 %
+of each period and hold uncertainty 8 ps. The budgets of the critical paths
+at core_clk (1250 ps less 37.5 ps of uncertainty) are derived in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Path
+     - Budget
+     - Plan
+   * - port input to first register
+     - 690 ps less setup and derate
+     - a register at the pin for every input (victim budget 560 ps outside)
+   * - register to output port
+     - 750 ps
+     - every output driven by a register (500 ps outside)
+   * - merge choice, head to head
+     - one cycle
+     - 16-input AND of the order matrix, one-hot select of the next entry, one 40-bit compare with run age, matrix update
+   * - run buffer refill
+     - two cycles
+     - address in cycle one, read, correct and write next in cycle two
+   * - store read and correct
+     - two cycles
+     - SRAM read (240 ps, 264 ps derated) into a register, then the 120-bit decode
+   * - reuse match
+     - one cycle
+     - 64 comparators of 16 bits and an OR tree, request and answer registered
+   * - watermark compare
+     - one cycle
+     - 64-bit compare per bin against the registered watermark
+
+On dev_clk (1000 ps less 30 ps) the FIFO read, its decode and the output
+slice each take a cycle of their own.
+
+10 Verification
+===============
 
 The interface datasheet, a Python reference model (model/) and two Murphi
 models (model/murphi/) come before the RTL. The top-level testbench
