@@ -22,6 +22,7 @@ include tests/unit/front/front.mk
 include tests/unit/sched/sched.mk
 include tests/unit/handoff/handoff.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Tests

@@ -74,7 +74,8 @@ module vws_extent_out
             end
             else begin
                 output_page <= {page_tag, page_frame, page_address};
-                extent_tlast <= page_last;
+                // The FIFO word behind an idle page can be one never written
+                extent_tlast <= page_taken && page_last;
             end
         end
     end

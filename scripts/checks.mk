@@ -1,0 +1,81 @@
+# ============================================================================
+# checks.mk : four-state reset check and scan shift simulation
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS_BUILD  := build/checks
+CHECKS_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_MODELS := $(CHECKS_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                 $(CHECKS_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 $(CHECKS_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                 $(CHECKS_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                 $(CHECKS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 $(CHECKS_CELLS)/empty.v
+CHECKS_ICG    := $(CHECKS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECKS_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Netlist for xcheck (Verilog or database); empty for the RTL
+NETLIST ?=
+
+# Database and chain report for scan-shift
+SCAN_DB     ?= build/flow/db/3_2_scan_stitch.odb
+SCAN_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN_JOBS   ?= 4
+
+# A run passes only on its PASS line
+CHECKS_EXPECT = grep -h '^\(ERROR\|NOTE\|XCHECK\)' $(1) | tail -25 && grep -q '^XCHECK PASS' $(1)
+
+.PHONY: checks xcheck scan-shift
+
+checks: xcheck scan-shift
+
+# ----------------------------------------------------------------------------
+# Four-state run: no control output unknown after reset
+# ----------------------------------------------------------------------------
+
+ifeq ($(strip $(NETLIST)),)
+
+xcheck:
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	@test -f $(CHECKS_ICG) || { echo "XCHECK FAIL: no cell models in $(CHECKS_CELLS)"; exit 1; }
+	iverilog -g2012 -o $(CHECKS_BUILD)/xcheck/rtl.vvp -s xcheck_tb tests/xcheck/xcheck_tb.sv \
+	    $(CHECKS_RTL) macros/*.sv $(CHECKS_ICG) > $(CHECKS_BUILD)/xcheck/rtl_build.log 2>&1 \
+	    || { grep -i error $(CHECKS_BUILD)/xcheck/rtl_build.log | head -20; echo "XCHECK FAIL: RTL build"; exit 1; }
+	timeout 120 vvp -n $(CHECKS_BUILD)/xcheck/rtl.vvp > $(CHECKS_BUILD)/xcheck/rtl.log 2>&1 || true; \
+	    $(call CHECKS_EXPECT,$(CHECKS_BUILD)/xcheck/rtl.log)
+
+else
+
+# A database is written out as Verilog first
+CHECKS_NETLIST_DIR    := $(CHECKS_BUILD)/xcheck/$(basename $(notdir $(NETLIST)))
+CHECKS_NETLIST_SOURCE := $(if $(filter .odb,$(suffix $(NETLIST))),$(CHECKS_NETLIST_DIR)/written.v,$(NETLIST))
+
+xcheck:
+	@mkdir -p $(CHECKS_NETLIST_DIR)
+	@test -f $(NETLIST) || { echo "XCHECK FAIL: no netlist $(NETLIST)"; exit 1; }
+	@test -f $(CHECKS_ICG) || { echo "XCHECK FAIL: no cell models in $(CHECKS_CELLS)"; exit 1; }
+	if [ "$(suffix $(NETLIST))" = ".odb" ]; then \
+	    SCAN_DB=$(NETLIST) SCAN_OUT=$(CHECKS_NETLIST_DIR) SCAN_STEP=write SCAN_NETLIST=$(CHECKS_NETLIST_SOURCE) \
+	        openroad -no_init -no_splash -exit -threads 1 scripts/scan_netlist.tcl \
+	        > $(CHECKS_NETLIST_DIR)/write.log 2>&1 || true; \
+	    grep -q '^SCAN-NETLIST DONE' $(CHECKS_NETLIST_DIR)/write.log \
+	        || { tail -5 $(CHECKS_NETLIST_DIR)/write.log; echo "XCHECK FAIL: netlist not written"; exit 1; }; \
+	fi
+	python3 scripts/sim_netlist.py --cells $(CHECKS_MODELS) --input $(CHECKS_NETLIST_SOURCE) \
+	    --output $(CHECKS_NETLIST_DIR)/netlist_sim.v || { echo "XCHECK FAIL: netlist preparation"; exit 1; }
+	iverilog -g2012 -o $(CHECKS_NETLIST_DIR)/netlist.vvp -s xcheck_tb tests/xcheck/xcheck_tb.sv \
+	    $(CHECKS_NETLIST_DIR)/netlist_sim.v macros/*.sv $(CHECKS_MODELS) > $(CHECKS_NETLIST_DIR)/build.log 2>&1 \
+	    || { grep -i error $(CHECKS_NETLIST_DIR)/build.log | head -20; echo "XCHECK FAIL: netlist build"; exit 1; }
+	timeout 300 vvp -n $(CHECKS_NETLIST_DIR)/netlist.vvp > $(CHECKS_NETLIST_DIR)/netlist.log 2>&1 || true; \
+	    $(call CHECKS_EXPECT,$(CHECKS_NETLIST_DIR)/netlist.log)
+
+endif
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the stitched database
+# ----------------------------------------------------------------------------
+
+scan-shift:
+	SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_BUILD=$(CHECKS_BUILD)/scan SCAN_JOBS=$(SCAN_JOBS) \
+	    FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
