@@ -18,6 +18,7 @@ all: test
 
 include tests/unit/unit.mk
 include model/murphi/model.mk
+include model/model.mk
 include tests/unit/front/front.mk
 include tests/unit/sched/sched.mk
 include tests/unit/handoff/handoff.mk
@@ -33,7 +34,7 @@ test: ci
 
 ci: unit signoff-function ci-place signoff-early
 
-unit: unit-infra unit-front unit-sched unit-handoff
+unit: model-test unit-infra unit-front unit-sched unit-handoff
 
 # Function group of the sign-off on the RTL and benches
 signoff-function:
