@@ -139,5 +139,53 @@ that covers it. Bench runs are named by their plusargs
 2 Status of the covers
 ======================
 
-The covering tests and runs are being written with the RTL. Their results are
-recorded in runs/ and in the project README as they become available.
+The covers that have run are listed in the following table, with their
+result at commit 40c5d6a or later. A cover that is not listed has not run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Findings
+     - Cover that ran
+     - Result
+   * - R1
+     - second Murphi model (make model), seeded fault of an arrival in the compare cycle; scheduler unit test compare_cycle (LSN 180 at every offset from -6 to +12 cycles around the close)
+     - pass; the seeded fault is caught
+   * - R2, L4
+     - scheduler unit test order (2,776 ties, 10 to 12 drains across a sequence wrap, regions reused out of order); reference case equal_address
+     - pass
+   * - R3, L3
+     - scheduler unit tests full_bin and full_close; reference case full_bin (129 victims into one bin held, then released, and a full bin with every threshold off)
+     - pass after the full-bin close of commit 745edd8; the case had deadlocked before
+   * - R4, R5, B3
+     - scheduler unit test sustained (1.63 cycles per page sequential, 1.62 spread); the top-level bench figures are listed in the README
+     - unit figures pass; bench figures open
+   * - L1, S3, S7
+     - hand-off unit tests core_reset, both_reset, mixed and sweep (330 resets across one crossing); first Murphi model
+     - pass
+   * - L2, S2
+     - hand-off unit test dev_reset (resets mid-extent, extent resent whole, nothing lost)
+     - pass
+   * - S1
+     - hand-off unit test traffic (extents of 1 to 32 pages across the crossing)
+     - pass
+   * - S5
+     - controller unit test (make unit-infra), load, capture and unload; a copy with the scan side closed on the rising edge fails it
+     - pass
+   * - L5
+     - case analysis on the select flip-flops in each mode's SDC; the early sign-off run and constraints/check_clocks.tcl on the placed database in all three modes
+     - pass before routing; sign-off timing on the routed block open
+   * - B2
+     - placed timing at SS (run 02): the merge loop meets 1.25 ns
+     - pass before the clock tree
+   * - B4
+     - floorplan check on the placed database (make ci-place)
+     - pass; global route overflow open
+   * - B5
+     - cell count per unit at the first synthesis (run 01)
+     - done; the block is 1.7 times the planned cell count
+   * - B1, S4, S6
+     - insertion delay script, watermark across a core reset and sequential throughput at the completion bound in the top-level bench
+     - open
