@@ -533,8 +533,12 @@ to read ERROR_STATUS and reset the core_clk domain.
 
 Each reset input is asynchronous and active low. The minimum lengths are
 listed in the following table. A reset shorter than this leaves the block in
-an undefined state. The ready and valid outputs are registered, so they fall
-one cycle after the reset reaches the registers. A transfer in that cycle is
+an undefined state. A reset reaches the registers of its domain two cycles
+of that domain's clock after the reset input falls, through the reset
+pipeline. A transfer accepted before then is handled as outside reset, and a
+reuse request accepted then is answered from the in-flight table as it
+stands. The ready and valid outputs are registered, so they fall one cycle
+after the reset reaches the registers. A transfer in that cycle is
 still handled: a hand-off and a completion count, and a reuse request is
 answered with hold.
 
