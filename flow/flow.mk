@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement of sandpiper_vws
+# flow.mk : synthesis to GDS of sandpiper_vws
 # ============================================================================
 
 FLOW_THREADS ?= 8
@@ -39,7 +39,7 @@ FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -exit -threads $(
 FLOW_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(DESIGN_JSON))
 
-.PHONY: synth floorplan place ci-place flow-force
+.PHONY: synth floorplan place cts route final gds ci-place flow-force
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -110,6 +110,68 @@ $(FLOW_REPORTS)/place_summary.txt: $(FLOW_STAMPS)/place_report.sha
 	  > $(FLOW_LOGS)/place_report.log 2>&1 || { tail -20 $(FLOW_LOGS)/place_report.log; exit 1; }
 
 place: $(FLOW_DB)/3_3_repair.odb $(FLOW_REPORTS)/place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+FLOW_CLOCK_INPUTS = flow/clock_setup.tcl flow/load_built.tcl $(FLOW_SDC_FILES)
+
+# The tree and its repair run in two sessions (see load_built.tcl)
+$(eval $(call flow_stage,4_1_cts_tree,cts,$(FLOW_DB)/3_3_repair.odb $(FLOW_CLOCK_INPUTS)))
+$(eval $(call flow_stage,4_1_cts,cts_repair,$(FLOW_DB)/4_1_cts_tree.odb $(FLOW_CLOCK_INPUTS)))
+$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DB)/4_1_cts.odb $(FLOW_CLOCK_INPUTS)))
+$(eval $(call flow_stage,5_2_detailed_route,detail_route,$(FLOW_DB)/5_1_global_route.odb $(FLOW_CLOCK_INPUTS)))
+
+cts: $(FLOW_DB)/4_1_cts.odb
+
+route: $(FLOW_DB)/5_2_detailed_route.odb
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+FLOW_FINAL_VIEWS = $(FLOW_DB)/6_final.odb $(FLOW_DB)/6_final.def $(FLOW_DB)/6_final.v
+
+$(FLOW_STAMPS)/6_1_fill_final.sha: flow-force | $(FLOW_DB)/5_2_detailed_route.odb
+	$(call flow_content_stamp,flow/fill_final.tcl $(FLOW_COMMON_INPUTS) $(FLOW_CLOCK_INPUTS) \
+	  $(FLOW_DB)/5_2_detailed_route.odb)
+
+# The picture needs Qt, which runs without a display only off screen
+$(FLOW_FINAL_VIEWS) &: $(FLOW_STAMPS)/6_1_fill_final.sha
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/fill_final.tcl > $(FLOW_LOGS)/6_1_fill_final.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_1_fill_final.log; exit 1; }
+	@touch $(FLOW_FINAL_VIEWS)
+
+final: $(FLOW_FINAL_VIEWS)
+
+# The layer map sits in the KLayout technology, whose LEF paths count from
+# the DEF's folder, so it is written there.
+FLOW_KLAYOUT_TECH = $(FLOW_DB)/klayout.lyt
+
+# Settings of the synthesis run, as ORFS wrote them
+flow_orfs_setting = $(shell echo 'source $(FLOW_ORFS_VARS); puts [join [lmap name {$(1)} { set ::env($$name) }]]' \
+  | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+$(FLOW_STAMPS)/6_2_gds.sha: flow-force | $(FLOW_DB)/6_final.def
+	$(call flow_content_stamp,$(FLOW_DB)/6_final.def $(FLOW_ORFS_VARS))
+
+$(FLOW_DB)/6_final.gds: $(FLOW_STAMPS)/6_2_gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(FLOW_KLAYOUT_TECH) \
+	  --lef-files $(call flow_orfs_setting,TECH_LEF SC_LEF ADDITIONAL_LEFS) \
+	  --reference-dir $(abspath $(FLOW_DB)) > $(FLOW_LOGS)/6_2_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(call flow_orfs_setting,GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=sandpiper_vws \
+	  -rd in_def=$(abspath $(FLOW_DB))/6_final.def \
+	  -rd in_files="$(call flow_orfs_setting,GDS_FILES)" \
+	  -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(abspath $(FLOW_DB))/6_final.partial.gds \
+	  -rd tech_file=$(abspath $(FLOW_KLAYOUT_TECH)) \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/6_2_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/6_2_gds.log; exit 1; }
+	mv $(FLOW_DB)/6_final.partial.gds $@
+
+gds: $(FLOW_DB)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # CI

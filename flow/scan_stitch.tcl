@@ -99,7 +99,7 @@ proc drive_group { loads output_name } {
     incr sum_x $x
     incr sum_y $y
   }
-  set buffer [odb::dbInst_create $block $enable_buffer $output_name]
+  set buffer [odb::dbInst_create $block $enable_buffer ${output_name}_buffer]
   $buffer setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $output_name]
@@ -142,6 +142,34 @@ puts "Scan enable [llength $leaf_inputs] leaf buffers, $trunk trunk buffers"
 
 # The scan outputs are tied low in the RTL: the tie goes, and the port
 # takes the last register's QN, so every chain shifts inverted data.
+# Synthesis put a buffer between the tie and the port, and both go with
+# the nets between them once nothing else reads them.
+proc remove_dead_driver { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      remove_dead_driver $input
+    }
+  }
+}
+
 set report [open $reports_dir/scan_chains.txt w]
 set index 0
 foreach entry $chains {
@@ -161,15 +189,7 @@ foreach entry $chains {
   set tie_net  [$out_port getNet]
   $out_port disconnect
   if { $tie_net != "NULL" } {
-    foreach iterm [$tie_net getITerms] {
-      if { [string match TIE* [[[$iterm getInst] getMaster] getName]] \
-        && [llength [$tie_net getITerms]] == 1 } {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if { [llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0 } {
-      odb::dbNet_destroy $tie_net
-    }
+    remove_dead_driver $tie_net
   }
   $out_port connect $previous
   puts [format "Scan chain %2d %-8s %6d registers" $index $domain [llength $insts]]

@@ -41,3 +41,12 @@ wires. The runs are listed in the following table.
      - not run
      - not run
      - 17,909
+   * - 03 clock tree and global route
+     - 2da7c0d
+     - global route (repair stopped)
+     - -131.5 (CTS), -154 (GRT)
+     - -2,983 (CTS)
+     - +9.8 (FF)
+     - 0
+     - not run
+     - 19,232

@@ -1,0 +1,55 @@
+# ============================================================================
+# global_route.tcl : global routing, repair on routed wires, antennas
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_setup.tcl
+set previous_stage 4_1_cts
+source $::env(FLOW_DIR)/load_built.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin 8
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
+
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The technology LEF of this kit carries no antenna rules, so a diode is
+# placed only if the check ever finds a net.
+if { [check_antennas -report_file $reports_dir/5_1_antennas.rpt] > 0 } {
+  global_route -start_incremental
+  repair_antennas -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+}
+
+estimate_parasitics -global_routing
+write_stage 5_1_global_route
+report_stage 5_1_global_route "global route parasitics"
