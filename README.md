@@ -2,33 +2,49 @@
 
 Sandpiper-VWS is the victim write-back ordering scheduler of a database storage offload controller. It takes dirty page victims from the eviction engine on a 128-bit stream, holds each one until the log writer reports its page LSN durable, and hands the pages to the device interface in address order, merged into extents of up to 32 contiguous pages. A 64-entry in-flight table holds each frame until the device completes its page and answers the controller's frame reuse checks. The block is written in SystemVerilog and implemented flat in ASAP7 at 800 MHz (core_clk) and 1 GHz (dev_clk), with an on-chip clock controller in each clock path and three modes (func, shift, capture).
 
-![Placed block, run 02](runs/placement_run02.png)
+![Block after the clock tree, run 03](runs/cts_run03.png)
 
-The picture shows the placed block of run 02 (north up): the fabric hub's ports along the north edge, clocks and test ports on the west edge, six run buffers in the south-west, the two store banks in the centre and the extent FIFO column in the north-east.
+The picture shows the block after the clock tree in run 03 (north up): the fabric hub's ports along the north edge, clocks and test ports on the west edge, six run buffers in the south-west, the two store banks in the centre and the extent FIFO column in the north-east.
 
 ## Status
 
-The block is **not signed off**. It is placed with timing repair; the clock tree, routing and the full sign-off run are open. Every open item stands in `signoff/pending` with its reason.
+The block is **not signed off**. It is placed, stitched and has its clock trees; global routing has no overflow. Detailed routing, the GDS and the full sign-off run are open, and so is setup timing after the clock tree (run 03). The RTL is not frozen. Every open item stands in `signoff/pending` with its reason.
 
-The figures below come from commit 745edd8 and the runs named in each row (records in `runs/`).
+The figures below come from commit d49eb8f and the runs named in each row (records in `runs/`). Bench figures come from the top-level bench at that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | 1.25 ns, slack at least 0 | +0.1 ps (ideal clocks, estimated wires) | 02 |
-| dev_clk setup at SS | 1.0 ns, slack at least 0 | +65.6 ps (ideal clocks, estimated wires) | 02 |
-| Hold at SS and FF | slack at least 0, 8 ps uncertainty | +7.6 ps SS, +0.5 ps FF (ideal clocks) | 02 |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | 1.25 ns, slack at least 0 | +0.1 ps placed (ideal clocks); -131.5 ps after the clock tree (estimated wires) | 02, 03 |
+| dev_clk setup at SS | 1.0 ns, slack at least 0 | +65.6 ps placed; -14.1 ps after the clock tree | 02, 03 |
+| Hold at SS and FF | slack at least 0, 8 ps uncertainty | +29.5 ps SS, +9.8 ps FF after the clock tree | 03 |
 | Setup and hold in func, shift and capture after routing | met | not run: no routed database | |
+| Clock skew per domain | at most 80 ps | 61 ps core_clk, 52 ps dev_clk at SS (func) | 03 |
+| Insertion delay per domain | at most 350 ps | 540 ps core_clk, 410 ps dev_clk at SS: missed | 03 |
+| Global route overflow | none | 0 on every layer | 03 |
 | Size | about 50,000 cells (ceiling 100,000) | 82,913 synthesized cells at six bins | 01, 02 |
 | SRAMs | 12 at eight bins | 10 at six bins (NUM_BINS set from the first synthesis) | 01 |
-| Utilization at the floorplan | 53 % | 53.06 % (57.74 % after repair) | 02 |
+| Utilization at the floorplan | 53 % | 53.06 % (62.2 % after the clock tree) | 02, 03 |
 | Outline | about 1.6:1, long side north | 222.91 x 139.32 um core, 1.600 | 02 |
-| SLVT share | at most 32 % of cells | 0.2 % before the clock tree | 02 |
-| Skew and insertion delay | 80 ps and 350 ps per domain and mode | not run: no clock tree | |
+| SLVT share | at most 32 % of cells | 3.7 % with the clock tree | 03 |
 | Static IR drop | 3 % per rail | not run | |
-| Sustained output | at most 2.0 core cycles per page | see the bench (`FIGURE cycles_per_page`) | bench |
+| Sustained output | at most 2.0 core cycles per page | 1.649 (workload run) | bench |
+| Sequential stream at the completion bound | at most 2.0 | 1.978 | bench |
 | Reuse answer | within 4 core cycles | 3 cycles by design, unit test `unit-handoff` | |
 
 The plan's size of about 50,000 cells is missed: at the smallest bin count that the requirements allow, the bins and the merge alone are about 55,000 cells (run 01). Flat timing across a hierarchy does not apply, because the block is a single flat level.
+
+Own checks and their state:
+
+| Check | Command | State |
+|---|---|---|
+| unit tests of every unit | `make unit` | pass |
+| Murphi models | `make model` | pass (2.7 million and 140,000 states) |
+| reference cases | `make -f model/model.mk case-bench` | pass |
+| four-state reset run, RTL | `make xcheck` | pass |
+| four-state reset run, netlists | `make xcheck NETLIST=...` | fails: `test_scan_out` carries data registers without reset in func mode |
+| scan shift through every chain | `make scan-shift` | pass on the stitched database (11 chains) |
+| floorplan and scan targets | `make ci-place` | pass |
+| controller simulation on the routed netlist, insertion and skew script, IR drop | | not written or not run: no routed database |
 
 ## Layout of the repository
 
