@@ -63,10 +63,14 @@ FLOW_SYNTH_INPUTS = flow/config.mk $(DESIGN_JSON) $(FLOW_RTL_FILES) $(FLOW_SDC_F
 $(FLOW_STAMPS)/1_synth.sha: flow-force
 	$(call flow_content_stamp,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
 
+# ORFS appends to vars.tcl, and a stage that sources it takes the last value
+# of each setting. The old file is removed first, so that a setting of an
+# earlier run (FLOW_SDC given on its command line) can't outlive that run.
 $(FLOW_NETLIST) $(FLOW_ORFS_VARS) &: $(FLOW_STAMPS)/1_synth.sha
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_ORFS) clean_synth > $(FLOW_LOGS)/1_synth.log 2>&1
 	$(FLOW_ORFS) synth >> $(FLOW_LOGS)/1_synth.log 2>&1
+	rm -f $(FLOW_ORFS_VARS) $(FLOW_ORFS_VARS:.tcl=.gdb)
 	$(FLOW_ORFS) vars >> $(FLOW_LOGS)/1_synth.log 2>&1
 	@touch $(FLOW_NETLIST) $(FLOW_ORFS_VARS)
 

@@ -2,10 +2,9 @@
 # load_built.tcl : stage database with constraints on the built tree
 # ============================================================================
 
-# Sourced at the top level of a stage script after the tree is built.
-# Note that this OpenSTA times port delays given with -reference_pin from
-# the ideal clock edge once clocks are propagated, so port paths carry the
-# whole insertion delay here and inputs take hold buffers for it.
+# Sourced at the top level of a stage script after the tree is built. The
+# flag makes at_mean_arrival give each port budget a -reference_pin, which
+# OpenSTA can't replace, so the SDC is read once in a fresh session.
 read_db $db_dir/$previous_stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

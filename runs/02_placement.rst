@@ -64,5 +64,10 @@ estimates, so the stitching stage builds a two-level buffer tree along the
 chains. Repair ran with no setup margin, so the clock tree is expected to
 take the core_clk figure negative.
 
+Every stage of this run read an old development SDC in build/ in place of
+constraints/flow.sdc (found in run 03): plain clock references, asynchronous
+clock groups in place of the crossing bounds, and 560 ps on the watermark
+inputs. The timing figures above rest on it and are to be repeated.
+
 Not checked in this run: routing, clock tree, port register distance from the
 pins, and the channel room for hold buffers.

@@ -86,19 +86,75 @@ Some lines of the reports::
 ===========
 
 The setup misses at the slow corner sit on chains of hold buffers at the
-input ports (victim_tdata[111] alone carries 32). In the flow's sessions the
-port budgets of constraints/flow.sdc were timed from the ideal clock edge
-after the tree, because the reference pin that ``at_mean_arrival`` adds once
-the tree is built was not applied. Input ports then appeared to arrive about
-330 ps early at FF, and hold repair added 10,014 buffers, mostly on the inputs.
-The likely cause is that the flag ``clock_tree_built`` is set in a procedure's
-scope rather than as the global ``::clock_tree_built`` when the SDC is read
-again. The fix and a new pass from ``make cts`` are the next work.
+input ports (victim_tdata[111] alone carries 32). Every OpenROAD stage after
+synthesis had read an old development SDC in build/ instead of
+constraints/flow.sdc. ORFS appends to its vars.tcl on every run, and a line
+from an early run that named that file on its command line outlived the run,
+so it replaced the SDC that flow.mk passes to each stage. That file gave the
+port budgets plain ``-clock`` references, with no reference pin after the
+tree, asynchronous clock groups in place of the crossing bounds, 560 ps on the
+watermark inputs and 1,000 ps scan budgets. After the tree, input ports
+therefore appeared to arrive about 330 ps early at FF, and hold repair added
+10,014 buffers, mostly on the inputs. Every log that read it carries the
+warning STA-0440 on victim_tready. The same file was read in run 02, so run
+02's figures rest on it too.
+
+Before and after the fix, in one session on the tree database, through
+victim_tdata[111], are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stale SDC
+     - constraints/flow.sdc
+   * - input delay as read back
+     - ``-clock core_clk``
+     - ``-reference_pin`` on a register clock pin
+   * - launch latency, FF / SS
+     - 0 (ideal edge)
+     - 267.3 / 494.5 ps
+   * - hold slack at FF
+     - -319.3 ps
+     - -52.1 ps
+
+The fix (flow/flow.mk) removes vars.tcl before ORFS writes it again. The
+repair stage alone was then rerun, with eight threads, on the same tree
+database and the right constraints, as listed in the following table. The
+tree itself was built under the stale SDC, so this is a check of the cause,
+not a clean pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 03
+     - Repair rerun
+   * - setup core_clk at SS
+     - -131.5 ps (73 endpoints)
+     - +1.7 ps
+   * - setup dev_clk at SS
+     - -14.1 ps
+     - +87.1 ps
+   * - hold at FF, core / dev
+     - +9.8 / +10.3 ps
+     - +9.8 / +10.8 ps
+   * - hold buffers
+     - 10,014
+     - 4,465
+   * - cells, utilization
+     - 102,669, 62.2 %
+     - 97,119, 60.9 %
+
+The worst hold endpoints are now scan_clk paths from dev_clk registers into
+core_clk synchronizer first stages (-95 ps at FF before repair), from 124 ps
+between the two trees, because the flow SDC leaves test mode free.
 
 Insertion delay misses the 350 ps limit in both domains. The controllers'
 own registers sit at 87 ps. On core_clk the tree builder adds about 80 ps to
 the free registers to match the clock-gate branches, and about 50 ps of
 buffering lies between the controller and the tree root. Skew meets 80 ps.
 
-Not run: detailed routing, DRC, fill, GDS, parasitic extraction and every
-sign-off check after placement.
+Not run: a full pass from the floorplan with the right constraints, detailed
+routing, DRC, fill, GDS, parasitic extraction and every sign-off check after
+placement.
