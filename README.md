@@ -8,15 +8,15 @@ The picture shows the block after the clock tree in run 03 (north up): the fabri
 
 ## Status
 
-The block is **not signed off**. It is placed, stitched and has its clock trees; global routing has no overflow. Detailed routing, the GDS and the full sign-off run are open, and so is setup timing after the clock tree (run 03). The RTL is not frozen. Every open item stands in `signoff/pending` with its reason.
+The block is **not signed off**. It is placed, stitched and has its clock trees; global routing has no overflow. Detailed routing, the GDS and the full sign-off run are open, and so is a clean pass from the floorplan with the project's constraints (run 03). The RTL is not frozen. Every open item stands in `signoff/pending` with its reason.
 
-The figures below come from commit d49eb8f and the runs named in each row (records in `runs/`). Bench figures come from the top-level bench at that commit.
+The figures below come from commit 06e4c05 and the runs named in each row (records in `runs/`). Bench figures come from the top-level bench at that commit. The tree of run 03 was built while the flow read an old development SDC; only its repair was rerun with the project's constraints, so its timing is a check of that fix, not a clean pass, and a full pass from the floorplan is the next run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | 1.25 ns, slack at least 0 | +0.1 ps placed (ideal clocks); -131.5 ps after the clock tree (estimated wires) | 02, 03 |
-| dev_clk setup at SS | 1.0 ns, slack at least 0 | +65.6 ps placed; -14.1 ps after the clock tree | 02, 03 |
-| Hold at SS and FF | slack at least 0, 8 ps uncertainty | +29.5 ps SS, +9.8 ps FF after the clock tree | 03 |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | 1.25 ns, slack at least 0 | +1.7 ps after the clock tree and repair with constraints/flow.sdc (estimated wires) | 03 (repair rerun) |
+| dev_clk setup at SS | 1.0 ns, slack at least 0 | +87.1 ps after the clock tree and repair | 03 (repair rerun) |
+| Hold at FF | slack at least 0, 8 ps uncertainty | +9.8 ps core_clk, +10.8 ps dev_clk, 4,465 hold buffers | 03 (repair rerun) |
 | Setup and hold in func, shift and capture after routing | met | not run: no routed database | |
 | Clock skew per domain | at most 80 ps | 61 ps core_clk, 52 ps dev_clk at SS (func) | 03 |
 | Insertion delay per domain | at most 350 ps | 540 ps core_clk, 410 ps dev_clk at SS: missed | 03 |
