@@ -605,6 +605,12 @@ the device still uses, so both domains may be reset together only while the
 device holds no page of the block, or together with a reset of the
 controller and the device.
 
+The recovery of section 8.2 also follows a reset of both domains. The dev
+side count is already zero, so recovery ends a few core_clk cycles after
+core_rst_n rises, once that zero has crossed to core_clk. Until then
+victim_tready stays low and every reuse request is answered with hold, as
+in section 8.2.
+
 9 Ordering rules
 ================
 

@@ -39,6 +39,81 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 # ----------------------------------------------------------------------------
+# Controller outputs
+# ----------------------------------------------------------------------------
+
+# Placement repair buffers clock nets as if they were data, with small cells
+# (a chain of three on the long net from the core controller at the west edge
+# to the middle of the core). They are taken out, and each controller output
+# gets one strong driver beside it, so that the tree builder roots its tree
+# on a sharp edge.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set kept_nets { core_clock dev_clock }
+set removed 0
+foreach inst [clock_network_cells] {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if { [lsearch -exact $kept_nets [$output_net getName]] >= 0 || [llength [$output_net getBTerms]] > 0 } {
+    set from_net $input_net
+    set to_net $output_net
+  } else {
+    set from_net $output_net
+    set to_net $input_net
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm [$from_net getITerms] {
+    $iterm connect $to_net
+  }
+  odb::dbNet_destroy $from_net
+  incr removed
+}
+puts "Repair buffers taken off the clock nets: $removed"
+
+set trunk_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+foreach root_name $kept_nets {
+  set root_net [$block findNet $root_name]
+  set driver [driver_of $root_net]
+  $driver disconnect
+  set source_net [odb::dbNet_create $block ${root_name}_source]
+  $source_net setSigType CLOCK
+  $driver connect $source_net
+  set buffer [odb::dbInst_create $block $trunk_driver ${root_name}_driver]
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $root_net
+  puts "Controller output $root_name driven by [$buffer getName] beside [[$driver getInst] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# An ICGx1 gives its subtree root a slow edge, and every gated register of
+# the block sits behind one. The controllers' pulse gates drive one gate.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set upsized 0
+foreach inst [clock_network_cells] {
+  if { [string match ICGx1_* [[$inst getMaster] getName]] && ![string match *_occ/* [$inst getName]] } {
+    $inst swapMaster $gate_master
+    incr upsized
+  }
+}
+puts "Clock gates upsized: $upsized"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -62,6 +137,22 @@ puts "Tree cells swapped to SLVT: [swap_to_slvt [clock_network_cells]]"
 # The builder delays the controllers' own registers on the port nets to the
 # domain tree's insertion. They share no path with the domain registers, so
 # the delay chain is taken out and they are clocked straight from the port.
+proc leads_to_pulse_gate { inst } {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set load_inst [$load getInst]
+    if { [string match *_occ/pulse_gate/* [$load_inst getName]] } {
+      return 1
+    }
+    if { [$load isInputSignal] && [leads_to_pulse_gate $load_inst] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set bypassed 0
 foreach port $clock_ports {
   set port_net [[$block findBTerm $port] getNet]
@@ -70,7 +161,7 @@ foreach port $clock_ports {
     set chain_found 0
     foreach iterm [$port_net getITerms] {
       set inst [$iterm getInst]
-      if { ![string match delaybuf_* [$inst getName]] } {
+      if { ![string match delaybuf_* [$inst getName]] && ![leads_to_pulse_gate $inst] } {
         continue
       }
       set output_net [[$inst findITerm Y] getNet]
@@ -120,16 +211,7 @@ proc sinks_below { root } {
   return [list $sinks $leaves]
 }
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set leaf_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root_name

@@ -45,6 +45,7 @@ module vws_completion_cdc
     logic [POINTER_BITS-1:0] read_gray_synced;
     logic [POINTER_BITS-1:0] read_pointer_seen;
     logic [POINTER_BITS-1:0] stored_entries;
+    logic                    completion_accepted;
     logic [POINTER_BITS:0]   committed_entries;
 
     logic [POINTER_BITS-1:0] write_gray_synced;
@@ -104,11 +105,12 @@ module vws_completion_cdc
     // around the subtraction would widen the operands first.
     assign stored_entries = write_pointer - read_pointer_seen;
 
-    // Space for the completion in the port register and one more, so that
-    // ready can be registered
-    assign committed_entries = (POINTER_BITS+1)'(stored_entries)
-                               + (POINTER_BITS+1)'(completion_taken)
-                               + (POINTER_BITS+1)'(completion_ready);
+    // Space for the completion in the port register, the one accepted now
+    // and one more, so that ready can be registered
+    assign completion_accepted = completion_valid && completion_ready;
+    assign committed_entries   = (POINTER_BITS+1)'(stored_entries)
+                                 + (POINTER_BITS+1)'(completion_taken)
+                                 + (POINTER_BITS+1)'(completion_accepted);
 
     always_ff @(posedge dev_clock) begin
         if (dev_reset) begin
