@@ -191,7 +191,7 @@ seen from the block.
      - out
      - 11
      - scan_clk
-     - scan chain outputs
+     - scan chain outputs; defined only in shift mode, since outside it each shows the last flip-flop of its chain, which has no reset
 
 In functional use test_mode, test_scan_enable, test_trigger and test_scan_in
 are held at 0.

@@ -26,7 +26,7 @@ SCAN_JOBS   ?= 4
 # A run passes only on its PASS line
 CHECKS_EXPECT = grep -h '^\(ERROR\|NOTE\|XCHECK\)' $(1) | tail -25 && grep -q '^XCHECK PASS' $(1)
 
-.PHONY: checks xcheck scan-shift
+.PHONY: checks xcheck scan-shift clock-check
 
 checks: xcheck scan-shift
 
@@ -79,3 +79,30 @@ endif
 scan-shift:
 	SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_BUILD=$(CHECKS_BUILD)/scan SCAN_JOBS=$(SCAN_JOBS) \
 	    FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
+
+# ----------------------------------------------------------------------------
+# Clock trees per mode and corner, cell mix
+# ----------------------------------------------------------------------------
+
+CLOCK_DB    ?= build/flow/db/6_final.odb
+CLOCK_SPEF  ?= build/flow/db/6_final.spef
+CLOCK_MODES := func shift capture
+
+# One session per mode, since each reads its own SDC. An empty CLOCK_SPEF
+# estimates wires from placement, for stages before routing.
+clock-check:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@test -f $(CLOCK_DB) || { echo "CLOCK-CHECK FAIL: no database $(CLOCK_DB)"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "CLOCK-CHECK FAIL: no parasitics $(CLOCK_SPEF)"; exit 1; }
+	@for mode in $(CLOCK_MODES); do \
+	    $(FLOW_STAGE_ENV) CLOCK_MODE=$$mode CLOCK_DB=$(abspath $(CLOCK_DB)) \
+	        CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	        openroad -no_init -no_splash -exit -threads 4 scripts/clock_check.tcl \
+	        > $(CHECKS_BUILD)/clock/$$mode.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	    grep -h '^\(NOTE\|CLOCK\|CELLS\)' $(CHECKS_BUILD)/clock/$$mode.log; \
+	    grep -q "^CLOCK-MODE $$mode PASS" $(CHECKS_BUILD)/clock/$$mode.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "CLOCK-CHECK PASS"; else echo "CLOCK-CHECK FAIL"; exit 1; fi

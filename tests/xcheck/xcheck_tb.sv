@@ -118,20 +118,17 @@ module xcheck_tb;
     localparam int REUSE_REQUEST_READY  = 2;
     localparam int REUSE_RESPONSE_VALID = 3;
     localparam int REUSE_RESPONSE_HOLD  = 4;
-    localparam int CORE_SCAN_OUT        = 5;
-    localparam int STATUS_TDATA         = 6;
-    localparam int COMPLETION_READY     = 7;
-    localparam int EXTENT_TVALID        = 8;
-    localparam int EXTENT_TLAST         = 9;
-    localparam int DEV_SCAN_OUT         = 10;
-    localparam int EXTENT_TDATA         = 11;
-    localparam int OUTPUTS              = 12;
+    localparam int STATUS_TDATA         = 5;
+    localparam int COMPLETION_READY     = 6;
+    localparam int EXTENT_TVALID        = 7;
+    localparam int EXTENT_TLAST         = 8;
+    localparam int EXTENT_TDATA         = 9;
+    localparam int OUTPUTS              = 10;
 
     string output_names [OUTPUTS] = '{
         "victim_tready", "status_tvalid", "reuse_request_ready", "reuse_response_valid",
-        "reuse_response_hold", "test_scan_out[9:0]", "status_tdata while status_tvalid",
-        "completion_ready", "extent_tvalid", "extent_tlast", "test_scan_out[10]",
-        "extent_tdata while extent_tvalid"
+        "reuse_response_hold", "status_tdata while status_tvalid",
+        "completion_ready", "extent_tvalid", "extent_tlast", "extent_tdata while extent_tvalid"
     };
 
     bit  checking = 1'b0;
@@ -174,7 +171,6 @@ module xcheck_tb;
             check_known(REUSE_REQUEST_READY, reuse_request_ready, (^reuse_request_ready) === 1'bx);
             check_known(REUSE_RESPONSE_VALID, reuse_response_valid, (^reuse_response_valid) === 1'bx);
             check_known(REUSE_RESPONSE_HOLD, reuse_response_hold, (^reuse_response_hold) === 1'bx);
-            check_known(CORE_SCAN_OUT, test_scan_out[9:0], (^test_scan_out[9:0]) === 1'bx);
             for (int chain = 0; chain < 10; chain++) begin
                 scan_unknown[chain] += (test_scan_out[chain] !== 1'b0 && test_scan_out[chain] !== 1'b1);
             end
@@ -196,7 +192,6 @@ module xcheck_tb;
             check_known(COMPLETION_READY, completion_ready, (^completion_ready) === 1'bx);
             check_known(EXTENT_TVALID, extent_tvalid, (^extent_tvalid) === 1'bx);
             check_known(EXTENT_TLAST, extent_tlast, (^extent_tlast) === 1'bx);
-            check_known(DEV_SCAN_OUT, test_scan_out[10], (^test_scan_out[10]) === 1'bx);
             scan_unknown[10] += (test_scan_out[10] !== 1'b0 && test_scan_out[10] !== 1'b1);
             check_known(EXTENT_TDATA, extent_tdata, extent_tvalid === 1'b1 && (^extent_tdata) === 1'bx);
         end
@@ -354,9 +349,11 @@ module xcheck_tb;
                          output_names[index], unknown_samples[index], first_unknown[index], last_unknown[index]);
             end
         end
+        // Outside shift mode a scan output shows the last flip-flop of its
+        // chain, which has no reset, so it is counted but not judged.
         for (int chain = 0; chain < 11; chain++) begin
             if (scan_unknown[chain] > 0) begin
-                $display("ERROR test_scan_out[%0d] unknown in %0d samples", chain, scan_unknown[chain]);
+                $display("NOTE test_scan_out[%0d] unknown in %0d samples", chain, scan_unknown[chain]);
             end
         end
         if (errors > 0) begin
