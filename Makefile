@@ -8,7 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/sandpiper_vws.toml
 
-.PHONY: all test ci unit signoff-function signoff-early clean
+.PHONY: all test ci unit signoff-function signoff-early signoff clean
 
 all: test
 
@@ -24,6 +24,7 @@ include tests/unit/sched/sched.mk
 include tests/unit/handoff/handoff.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/occ.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -43,6 +44,25 @@ signoff-function:
 # Constraints and taps on the placed, stitched database
 signoff-early: ci-place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/db/3_2_scan_stitch.odb --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The flow to GDS and the hand-off views, then the sign-off command and the
+# project's own checks. Every step runs, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: gds handoff
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || status=1; \
+	tail -n 40 build/signoff/full.log; \
+	$(MAKE) --no-print-directory xcheck NETLIST=build/flow/db/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=build/flow/db/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory occ-sim OCC_DB=build/flow/db/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -138,7 +138,8 @@ puts "Tree cells swapped to SLVT: [swap_to_slvt [clock_network_cells]]"
 # domain tree's insertion. They share no path with the domain registers, so
 # the delay chain is taken out and they are clocked straight from the port.
 proc leads_to_pulse_gate { inst } {
-  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+  # The builder's dummy loads are buffers with no output net
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
     return 0
   }
   foreach load [[[$inst findITerm Y] getNet] getITerms] {

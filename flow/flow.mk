@@ -39,7 +39,7 @@ FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -exit -threads $(
 FLOW_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(DESIGN_JSON))
 
-.PHONY: synth floorplan place cts route final gds ci-place flow-force
+.PHONY: synth floorplan place cts route final gds handoff ci-place flow-force
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -186,3 +186,27 @@ ci-place: $(FLOW_DB)/3_2_scan_stitch.odb
 	  scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
 	  || { grep '^Check' $(FLOW_LOGS)/check_floorplan.log; tail -5 $(FLOW_LOGS)/check_floorplan.log; exit 1; }
 	@grep '^Check' $(FLOW_LOGS)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR   ?= build/handoff
+HANDOFF_VIEWS := lef sdc_func sdc_shift sdc_capture slow fast
+
+# Each view in a session of its own
+handoff: $(FLOW_FINAL_VIEWS) $(FLOW_DB)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	for view in $(HANDOFF_VIEWS); do \
+	    $(FLOW_STAGE_ENV) HANDOFF_VIEW=$$view HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	        openroad -no_init -no_splash -exit -threads 2 flow/handoff.tcl \
+	        > $(FLOW_LOGS)/handoff_$$view.log 2>&1 & \
+	done; wait
+	cp $(FLOW_DB)/6_final.gds $(HANDOFF_DIR)/sandpiper_vws.gds
+	cp $(FLOW_DB)/6_final.v $(HANDOFF_DIR)/sandpiper_vws.v
+	cp $(FLOW_DB)/6_final.spef $(HANDOFF_DIR)/sandpiper_vws.spef
+	@for file in sandpiper_vws.lef sandpiper_vws.func.sdc sandpiper_vws.shift.sdc sandpiper_vws.capture.sdc \
+	    sandpiper_vws_slow.lib sandpiper_vws_fast.lib; do \
+	    test -s $(HANDOFF_DIR)/$$file || { echo "missing hand-off view $$file"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR)
