@@ -47,7 +47,7 @@ case-bench:
 	  number=$$((number + 1)); \
 	  log=$(CASE_BUILD)/run_$$number.log; \
 	  timeout $(CASE_LIMIT) $(CASE_BUILD)/obj/Vvws_case_tb $$(echo $$run | tr '~' ' ') +period_ns=$(CASE_PERIOD) > $$log 2>&1; \
-	  grep -v '^- ' $$log | grep -m 10 '^ERROR'; \
+	  grep -v '^- ' $$log | grep -m 10 '^ERROR' || true; \
 	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "CASE RUN $$number PASS $$(echo $$run | tr '~' ' ')"; \
 	  else \

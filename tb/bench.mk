@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-BENCH_BUILD   := build/bench
+BENCH_BUILD   ?= build/bench
 BENCH_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL     := $(shell jq -r '.files[]' design.json)
 BENCH_SOURCES := $(BENCH_RTL) $(wildcard macros/*.sv) $(BENCH_CELLS) tb/sandpiper_vws_tb.sv
@@ -24,7 +24,8 @@ $(BENCH_BINARY): $(BENCH_SOURCES) design.json
 	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/obj $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || (grep -m 20 '%Error' $(BENCH_BUILD)/build.log; false)
 
-# A run passes only when its last line is BENCH PASS
+# A run passes only when its last line is BENCH PASS. Verilator's own closing
+# lines start with '- ' and are skipped.
 bench: $(BENCH_BINARY)
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
@@ -33,7 +34,7 @@ bench: $(BENCH_BINARY)
 	    start=$$(date +%s.%N); \
 	    timeout 120 $(BENCH_BINARY) +test=$$test +seed=$$seed +period_ns=1.25 > $$log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(tail -n 1 $$log); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    grep -h '^FIGURE' $$log | sed "s/^/$$test: /"; \
 	    grep -h '^ERROR' $$log | head -n 5 | sed "s/^/$$test: /"; \
 	    printf '%-12s %-11s %6.1f s\n' $$test "$$last" $$seconds; \

@@ -137,11 +137,14 @@ module sandpiper_vws_tb;
     // Ports
     // ========================================================================
 
-    logic         core_clk;
-    logic         dev_clk;
-    logic         scan_clk;
-    logic         core_rst_n;
-    logic         dev_rst_n;
+    logic         core_clk = 1'b0;
+    logic         dev_clk  = 1'b0;
+    logic         scan_clk = 1'b0;
+
+    // The resets start high and fall at time zero, so that every flop with an
+    // asynchronous reset sees an edge whatever its start state
+    logic         core_rst_n = 1'b1;
+    logic         dev_rst_n  = 1'b1;
 
     logic         test_mode;
     logic         test_scan_enable;
@@ -222,6 +225,7 @@ module sandpiper_vws_tb;
     real   dev_phase;
     real   run_limit_ns;
     bit    clocks_enabled;
+    bit    power_on_done;
     bit    finished;
     int    bin_count;
     bit    bin_count_known;
@@ -414,7 +418,6 @@ module sandpiper_vws_tb;
     real recovery_end_time;
     int  old_open;
     int  current_open;
-    real last_old_completion;
     int  recoveries;
 
     real dev_assert_time;
@@ -459,7 +462,7 @@ module sandpiper_vws_tb;
     real         watermark_times  [$];
     logic [63:0] watermark_values [$];
     logic [63:0] watermark_stored;
-    logic [63:0] watermark_highest;
+    logic [63:0] watermark_highest = '0;
 
     function automatic void reset_register_model(real now);
         model_drain_runs   = 32'd8;
@@ -550,7 +553,7 @@ module sandpiper_vws_tb;
     int          reuse_percent;
     bit          focus_valid;
     logic [15:0] focus_frame;
-    logic [15:0] recent_frames [3][8];
+    logic [15:0] recent_frames [3][8] = '{default: '{default: '0}};
     int          recent_next   [3];
     int          answer_last   [65536];
     int          answer_vid    [65536];
@@ -722,22 +725,28 @@ module sandpiper_vws_tb;
     function automatic bit in_recovery(real when);
         if (core_reset_count == 0 || when < last_core_assert)
             return 1'b0;
-        if (reset_both && core_rst_n && when >= last_core_release)
-            return 1'b0;
         return recovery_pending || when < recovery_end_time;
     endfunction
 
     function automatic int reuse_expected(logic [15:0] frame, real when);
         int result;
         int vid;
+        int ahead;
         if (core_reset_count > 0 && when >= last_core_assert) begin
             if (when < last_core_assert + RESET_MARGIN * core_period)
                 return EITHER;
-            if (in_recovery(when)) begin
-                if (old_open > 0 || when < last_old_completion)
-                    return HOLD;
+
+            // A request is answered from the state of the cycle after it, and
+            // the registered victim_tready rises one or two cycles after
+            // recovery ends, so a request three cycles before that rise may
+            // be answered either way.
+            if (recovery_pending)
+                return HOLD;
+            ahead = int'((recovery_end_time - when) / core_period);
+            if (ahead > 3)
+                return HOLD;
+            if (ahead == 3)
                 return EITHER;
-            end
         end
         result = FREE;
         for (int which = 0; which < 2; which++) begin
@@ -1114,14 +1123,14 @@ module sandpiper_vws_tb;
     // Core clock side: monitor and drivers
     // ========================================================================
 
-    bit          next_victim_valid;
-    logic [127:0] next_victim_data;
-    bit          next_victim_user;
-    bit          next_status_ready;
-    bit          next_request_valid;
-    logic [15:0] next_request_frame;
-    bit          next_watermark_valid;
-    logic [63:0] next_watermark_lsn;
+    bit           next_victim_valid;
+    logic [127:0] next_victim_data   = '0;
+    bit           next_victim_user;
+    bit           next_status_ready;
+    bit           next_request_valid;
+    logic [15:0]  next_request_frame = '0;
+    bit           next_watermark_valid;
+    logic [63:0]  next_watermark_lsn = '0;
 
     always @(posedge core_clk) begin : core_side
         real now;
@@ -1273,7 +1282,6 @@ module sandpiper_vws_tb;
         end
         old_open     = reset_both ? 0 : old_open + current_open;
         current_open = 0;
-        last_old_completion = -NEVER;
         recovery_pending  = 1'b1;
         recovery_end_time = NEVER;
         foreach (config_pending[index])
@@ -1363,7 +1371,7 @@ module sandpiper_vws_tb;
 
     bit         next_extent_ready;
     bit         next_completion_valid;
-    logic [6:0] next_completion_tag;
+    logic [6:0] next_completion_tag = '0;
 
     always @(posedge dev_clk) begin : dev_side
         real now;
@@ -1399,7 +1407,9 @@ module sandpiper_vws_tb;
                          recent_completions.size() >= 8 ? recent_completions[recent_completions.size() - 8] : -1.0))
         end
 
-        extent_side(now);
+        // The extent port is undefined until the power-on reset has reached it
+        if (power_on_done)
+            extent_side(now);
         completion_side(now);
         dev_low_previous = !dev_rst_n;
         drive_dev(now);
@@ -1652,7 +1662,6 @@ module sandpiper_vws_tb;
                 if (victim_epoch[vid] < epoch) begin
                     if (!reset_both)
                         old_open--;
-                    last_old_completion = now;
                 end
                 else
                     current_open--;
@@ -1738,19 +1747,27 @@ module sandpiper_vws_tb;
     // Test helpers
     // ========================================================================
 
+    // Tasks that wait are not inlined, because every inlined copy adds to the
+    // one coroutine of the main process, which then takes g++ most of an hour.
+    // Their use of module variables is reported as IMPURE.
+    /* verilator lint_off IMPURE */
+
     task automatic phase(string name);
         $display("NOTE %0.1f ns %s", $realtime, name);
     endtask
 
     task automatic cycles(int count);
+        /*verilator no_inline_task*/
         repeat (count) @(posedge core_clk);
     endtask
 
     task automatic dev_cycles(int count);
+        /*verilator no_inline_task*/
         repeat (count) @(posedge dev_clk);
     endtask
 
     task automatic push_victim(logic [39:0] address, logic [63:0] lsn, output int vid);
+        /*verilator no_inline_task*/
         while (free_frames.size() == 0)
             @(posedge core_clk);
         vid = new_victim(address, 16'(free_frames.pop_front()), lsn);
@@ -1758,12 +1775,14 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic send_victim(logic [39:0] address);
+        /*verilator no_inline_task*/
         int vid;
         push_victim(address, next_lsn, vid);
         next_lsn++;
     endtask
 
     task automatic wait_stream(int limit = 20000);
+        /*verilator no_inline_task*/
         int waited;
         waited = 0;
         while (beat_queue.size() > 0) begin
@@ -1777,6 +1796,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic wait_answers(int limit = 20000);
+        /*verilator no_inline_task*/
         int waited;
         waited = 0;
         while (beat_queue.size() > 0 || config_pending.size() > 0) begin
@@ -1799,6 +1819,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic wait_quiet(string label, int limit = 30000);
+        /*verilator no_inline_task*/
         int waited;
         waited = 0;
         while (!(beat_queue.size() == 0 && config_pending.size() == 0 && quiet_now($realtime))) begin
@@ -1817,6 +1838,7 @@ module sandpiper_vws_tb;
 
     // Make every LSN sent so far durable, close every generation and wait
     task automatic drain_all(string label);
+        /*verilator no_inline_task*/
         watermark_mode  = WATERMARK_FIXED;
         watermark_level = 1'b1;
         if (next_lsn > watermark_value)
@@ -1827,6 +1849,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic wait_recovery(int limit = 20000);
+        /*verilator no_inline_task*/
         int waited;
         waited = 0;
         while (recovery_pending || !core_rst_n) begin
@@ -1841,6 +1864,7 @@ module sandpiper_vws_tb;
 
     // Assert a reset now for the given time, at least 16 cycles of each clock
     task automatic apply_reset(int kind, real length);
+        /*verilator no_inline_task*/
         $display("NOTE %0.3f ns %s reset for %0.3f ns", $realtime,
                  kind == RESET_CORE ? "core_clk" : kind == RESET_DEV ? "dev_clk" : "core_clk and dev_clk", length);
         both_requested = kind == RESET_BOTH;
@@ -1863,6 +1887,7 @@ module sandpiper_vws_tb;
 
     // A reset at a random phase of both clocks
     task automatic random_reset(int kind, real length);
+        /*verilator no_inline_task*/
         #(real'(random_range(1, 999)) / 1000.0 * core_period);
         apply_reset(kind, length);
         if (kind != RESET_DEV)
@@ -1872,6 +1897,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic final_checks();
+        /*verilator no_inline_task*/
         int total;
         drain_all("final drain");
         for (int register = 0; register < 16; register++)
@@ -1895,14 +1921,19 @@ module sandpiper_vws_tb;
     // Traffic generators
     // ========================================================================
 
+    // Waits name module variables only. A wait on a local of a task that is
+    // not inlined is evaluated at another point of the time step, which
+    // reorders the processes that share the random generator.
     bit generator_stop;
     int generator_sent;
+    int generator_count;
 
-    logic [39:0] recent_addresses [64];
+    logic [39:0] recent_addresses [64] = '{default: '0};
 
     // Mixed random and sequential addresses, in every bin or in one, with a
     // few pages evicted again while an earlier copy may still be held
     task automatic generate_mixed(int count, int bin, int sequential_percent, int queue_limit);
+        /*verilator no_inline_task*/
         int          remaining_run;
         logic [39:0] address;
         generator_sent = 0;
@@ -1939,6 +1970,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic generate_sequential(int count, logic [39:0] start, int queue_limit);
+        /*verilator no_inline_task*/
         logic [39:0] address;
         address = start;
         generator_sent = 0;
@@ -1959,6 +1991,7 @@ module sandpiper_vws_tb;
     // the stream to the last victim of the stream accepted, while every cycle
     // still offers a victim.
     task automatic steady_figure(string name, int stream, real stream_end, output real figure);
+        /*verilator no_inline_task*/
         int  start_index;
         int  count;
         real start_time;
@@ -1983,6 +2016,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic power_on();
+        /*verilator no_inline_task*/
         both_requested   = 1'b1;
         core_assert_time = 0.0;
         dev_assert_time  = 0.0;
@@ -1991,8 +2025,9 @@ module sandpiper_vws_tb;
         clocks_enabled   = 1'b1;
         #(40 * core_period);
         core_release_time = $realtime;
-        core_rst_n = 1'b1;
-        dev_rst_n  = 1'b1;
+        core_rst_n    = 1'b1;
+        dev_rst_n     = 1'b1;
+        power_on_done = 1'b1;
         wait_recovery();
     endtask
 
@@ -2001,6 +2036,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic test_workload();
+        /*verilator no_inline_task*/
         real figure;
         int  stream;
         int  reads;
@@ -2041,6 +2077,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic test_sequential();
+        /*verilator no_inline_task*/
         real figure;
         int  stream;
         stream = 12000;
@@ -2050,11 +2087,12 @@ module sandpiper_vws_tb;
         reuse_percent = 10;
         watermark_mode  = WATERMARK_TRAIL;
         watermark_trail = 100;
-        generator_sent = 0;
+        generator_sent  = 0;
+        generator_count = stream;
         fork
             generate_sequential(stream, {granule_in_bin(0), 5'd0}, 4);
         join_none
-        wait (generator_sent == stream);
+        wait (generator_sent == generator_count);
         wait_stream();
         steady_figure("sequential_cycles_per_page", stream, last_accept_time, figure);
         `EXPECT(THROUGHPUT, figure > 0.0 && figure <= 2.0,
@@ -2067,6 +2105,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic one_bin_stream(string name, int stream, int bin, bit print_figure);
+        /*verilator no_inline_task*/
         real figure;
         real whole;
         real start_time;
@@ -2076,11 +2115,12 @@ module sandpiper_vws_tb;
         watermark_mode  = WATERMARK_TRAIL;
         watermark_trail = 100;
         generator_sent  = 0;
+        generator_count = stream;
         generator_stop  = 1'b0;
         fork
             generate_mixed(stream, bin, 50, 4);
         join_none
-        wait (generator_sent == stream);
+        wait (generator_sent == generator_count);
         wait_stream();
         if (print_figure)
             steady_figure(name, stream, last_accept_time, figure);
@@ -2100,6 +2140,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic test_one_bin();
+        /*verilator no_inline_task*/
         completion_delay_low  = 20.0;
         completion_delay_high = 100.0;
         reuse_percent = 10;
@@ -2112,6 +2153,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic wait_extent_open(int limit = 20000);
+        /*verilator no_inline_task*/
         int waited;
         waited = 0;
         while (!extent_open && waited < limit) begin
@@ -2123,6 +2165,7 @@ module sandpiper_vws_tb;
     // Core_clk reset alone with a READ held on the victim port through the
     // reset, so it is accepted in the first cycle that recovery allows.
     task automatic core_reset_in_traffic(real length, bit pause_completions);
+        /*verilator no_inline_task*/
         generator_stop = 1'b1;
         wait_stream();
         if (pause_completions) begin
@@ -2149,6 +2192,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic dev_reset_in_traffic(real length);
+        /*verilator no_inline_task*/
         wait_extent_open();
         @(posedge dev_clk);
         #(real'(random_range(1, 999)) / 1000.0 * dev_period);
@@ -2157,15 +2201,18 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic traffic_burst(int count);
-        generator_stop = 1'b0;
-        generator_sent = 0;
+        /*verilator no_inline_task*/
+        generator_stop  = 1'b0;
+        generator_sent  = 0;
+        generator_count = count;
         fork
             generate_mixed(count, -1, 50, 4);
         join_none
-        wait (generator_sent >= count || generator_stop);
+        wait (generator_sent >= generator_count || generator_stop);
     endtask
 
     task automatic test_resets();
+        /*verilator no_inline_task*/
         completion_delay_low  = 100.0;
         completion_delay_high = 300.0;
         reuse_percent        = 100;
@@ -2259,6 +2306,7 @@ module sandpiper_vws_tb;
     // beat at a known dev_clk edge, and the reset starts a given number of
     // dev_clk cycles from that edge.
     task automatic handoff_sweep(int kind, int offset);
+        /*verilator no_inline_task*/
         logic [34:0] granule;
         int          waited;
         drain_all("sweep start");
@@ -2308,6 +2356,7 @@ module sandpiper_vws_tb;
     // One completion held back, released so that the device offers it at a
     // known dev_clk edge, and the reset starts around that edge.
     task automatic completion_sweep(int kind, int offset);
+        /*verilator no_inline_task*/
         logic [34:0] granule;
         drain_all("sweep start");
         completions_paused = 1'b1;
@@ -2340,6 +2389,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic test_reset_min();
+        /*verilator no_inline_task*/
         completion_delay_low  = 10.0;
         completion_delay_high = 150.0;
         reuse_percent        = 60;
@@ -2380,6 +2430,7 @@ module sandpiper_vws_tb;
     // well after its completion, so that the answer crosses the insert and
     // the clear of its entry.
     task automatic focus_on_victim(logic [39:0] address, real delay);
+        /*verilator no_inline_task*/
         int vid;
         completion_delay_low  = delay;
         completion_delay_high = delay;
@@ -2397,6 +2448,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic test_reuse();
+        /*verilator no_inline_task*/
         // A small frame pool, so frames come back soon after completion
         free_frames.delete();
         for (int frame = 0; frame < 96; frame++)
@@ -2427,6 +2479,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic config_between_victims();
+        /*verilator no_inline_task*/
         logic [7:0] opcodes [4] = '{8'h00, 8'h04, 8'h7F, 8'hFF};
         for (int register = 0; register < 16; register++) begin
             send_victim({random32()[7:0], random32()});
@@ -2469,6 +2522,7 @@ module sandpiper_vws_tb;
     endfunction
 
     task automatic drain_rule_checks();
+        /*verilator no_inline_task*/
         int          first;
         int          last;
         int          order [$];
@@ -2580,6 +2634,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic equal_addresses();
+        /*verilator no_inline_task*/
         logic [39:0] address;
         logic [34:0] granule;
         int          bin;
@@ -2617,6 +2672,7 @@ module sandpiper_vws_tb;
     // Victims offered until the port stops taking them; returns how many of
     // them were accepted.
     task automatic fill_until_stall(int count, int bin, output int accepted);
+        /*verilator no_inline_task*/
         int first;
         int stalled;
         int last_count;
@@ -2644,6 +2700,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic full_store_and_bin();
+        /*verilator no_inline_task*/
         int accepted;
         int bin;
         watermark_mode = WATERMARK_FIXED;
@@ -2667,6 +2724,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic full_inflight_table();
+        /*verilator no_inline_task*/
         int waited;
         int last_count;
         completions_paused = 1'b1;
@@ -2692,6 +2750,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic watermark_backwards();
+        /*verilator no_inline_task*/
         logic [63:0] high;
         drain_all("before watermark");
         watermark_mode = WATERMARK_FIXED;
@@ -2727,6 +2786,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic stray_completions();
+        /*verilator no_inline_task*/
         int vid;
         logic [6:0] tag;
         drain_all("before stray");
@@ -2762,6 +2822,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic malformed_beats();
+        /*verilator no_inline_task*/
         logic [7:0] opcodes [3] = '{8'h01, 8'h80, 8'hFF};
         foreach (opcodes[index]) begin
             queue_malformed(opcodes[index], {random32()[7:0], random32()}, 16'hC000 + 16'(index));
@@ -2778,6 +2839,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic status_backpressure();
+        /*verilator no_inline_task*/
         status_ready_percent = 25;
         for (int index = 0; index < 60; index++) begin
             read_register(8'(random_range(0, 15)));
@@ -2789,6 +2851,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic test_corners();
+        /*verilator no_inline_task*/
         completion_delay_low  = 10.0;
         completion_delay_high = 120.0;
         reuse_percent        = 40;
@@ -2812,6 +2875,7 @@ module sandpiper_vws_tb;
     // ========================================================================
 
     task automatic error_case(int target, bit double_error);
+        /*verilator no_inline_task*/
         int first;
         int dropped;
         drain_all("before injection");
@@ -2884,6 +2948,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic test_secded();
+        /*verilator no_inline_task*/
         completion_delay_low  = 10.0;
         completion_delay_high = 60.0;
         reuse_percent = 30;
@@ -2905,6 +2970,7 @@ module sandpiper_vws_tb;
     // R1: a victim with a high LSN reaches a bin in the cycle in which the
     // bin's closed generation becomes eligible.
     task automatic arrival_in_compare_cycle(int delay);
+        /*verilator no_inline_task*/
         logic [34:0] granule;
         logic [63:0] closed_lsn;
         int          bin;
@@ -2941,6 +3007,7 @@ module sandpiper_vws_tb;
     // the device and an extent is in progress; every reuse request during
     // recovery answers hold, stale completions are dropped.
     task automatic core_reset_mid_extent();
+        /*verilator no_inline_task*/
         int stray_before;
         completion_delay_low  = 150.0;
         completion_delay_high = 250.0;
@@ -2964,6 +3031,7 @@ module sandpiper_vws_tb;
     // Two copies of one address sent before a core_clk reset are sent again
     // after it, and still leave in arrival order.
     task automatic resend_order();
+        /*verilator no_inline_task*/
         logic [39:0] address;
         drain_all("resend order start");
         watermark_mode = WATERMARK_FIXED;
@@ -2979,6 +3047,7 @@ module sandpiper_vws_tb;
 
     // L2: dev_clk reset with the extent FIFO full and the hub stalled
     task automatic dev_reset_fifo_full();
+        /*verilator no_inline_task*/
         drain_all("fifo full start");
         extent_manual       = 1'b1;
         extent_manual_ready = 1'b0;
@@ -3002,6 +3071,7 @@ module sandpiper_vws_tb;
     // A closed generation above the watermark must wait, also when it closes
     // just after the drain of the one before it has taken its last entry.
     task automatic stale_eligible(int pages, int delay);
+        /*verilator no_inline_task*/
         logic [34:0] granule;
         int          vid;
         drain_all("stale eligible start");
@@ -3023,6 +3093,7 @@ module sandpiper_vws_tb;
     // A victim with a high LSN reaches a bin in the cycles after a FLUSH has
     // closed the bin on a durable generation, while its compare runs.
     task automatic arrival_after_close(int delay);
+        /*verilator no_inline_task*/
         logic [34:0] granule;
         logic [63:0] durable;
         int          vid;
@@ -3044,6 +3115,7 @@ module sandpiper_vws_tb;
     // A completion inside the crossing when a core_clk reset comes must not
     // clear the entry that a later page takes with the same tag.
     task automatic completion_across_core_reset(int offset);
+        /*verilator no_inline_task*/
         logic [39:0] address;
         int          first;
         int          second;
@@ -3101,8 +3173,9 @@ module sandpiper_vws_tb;
     endtask
 
     // A reset of both, with the controller and the device, while a page is at
-    // the device: the frame answers free as soon as requests are taken again.
+    // the device: the frame answers free once the short recovery has ended.
     task automatic reset_both_device_busy();
+        /*verilator no_inline_task*/
         int vid;
         drain_all("reset of both start");
         completions_paused = 1'b1;
@@ -3126,6 +3199,7 @@ module sandpiper_vws_tb;
     endtask
 
     task automatic test_review();
+        /*verilator no_inline_task*/
         int bin;
         completion_delay_low  = 10.0;
         completion_delay_high = 100.0;
@@ -3257,7 +3331,6 @@ module sandpiper_vws_tb;
         last_completion_time = -NEVER;
         last_seen_time = -NEVER;
         last_core_release = 0.0;
-        last_old_completion = -NEVER;
         recovery_end_time = NEVER;
         for (int bit_index = 0; bit_index < 7; bit_index++)
             error_until[bit_index] = -NEVER;
@@ -3311,6 +3384,8 @@ module sandpiper_vws_tb;
         endcase
         finish_run();
     end
+
+    /* verilator lint_on IMPURE */
 
     `undef EXPECT
 
