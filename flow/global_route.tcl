@@ -23,9 +23,11 @@ report_worst_slack -min
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
+# Setup repair here reroutes every net that it touches, and made no progress
+# in 20 minutes on 491 endpoints. Setup is repaired after detailed routing,
+# on extracted parasitics, in the ECO stage.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 8
 unset_dont_use *_ASAP7_75t_SL
