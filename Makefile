@@ -37,9 +37,9 @@ ci: unit signoff-function ci-place signoff-early
 
 unit: model-test unit-infra unit-front unit-sched unit-handoff
 
-# Function group of the sign-off on the RTL and benches
+# Function group of the sign-off on the RTL and benches, with coverage and mutants
 signoff-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Constraints and taps on the placed, stitched database
 signoff-early: ci-place

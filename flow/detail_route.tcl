@@ -9,8 +9,6 @@ source $::env(FLOW_DIR)/load_built.tcl
 
 detailed_route \
   -output_drc $reports_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -drc_report_iter_step 5 \
   -verbose 1
 

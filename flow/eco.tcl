@@ -101,8 +101,6 @@ global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestio
 
 detailed_route \
   -output_drc $reports_dir/5_3_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -verbose 1
 
 check_antennas -report_file $reports_dir/5_3_antennas.rpt
