@@ -74,7 +74,8 @@
       "+test=reuse +seed=6",
       "+test=corners +seed=7",
       "+test=secded +seed=8",
-      "+test=review +seed=9"
+      "+test=review +seed=9",
+      "+test=capture +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -486,3 +486,24 @@ with random and sequential addresses, the watermark trailing the arrivals by
 100 core cycles, extent_tready high and completions returned within 100 ns,
 and prints the figure cycles_per_page, which must be at most 2.0. A second
 bench (tb/vws_case_tb.sv) replays the reference model's cases.
+
+A capture run drives the test inputs as a tester would and checks that each
+trigger gives each domain two pulses and nothing else, and that the reset
+bypass of test mode takes effect within three pulses.
+
+Mutants drawn by the sign-off command that no specified use can reveal at the
+ports are listed in the following table, with the reason. Each was also run
+against every bench run and survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - vws_drain, reset value of the flush flag inverted
+     - The flag then stands for a flush taken in the first cycle after a core_clk reset, when every bin is empty. No victim can enter before recovery ends (datasheet sections 3.3 and 8.2), and the flag has lapsed by then.
+   * - vws_bin, one bit of the full-sorter constant in the close path inverted
+     - The term is read only when an arrival for a closing generation waits on a full sorter while run buffer writes are blocked. Writes are blocked only by merge reads of a bin that holds a closed generation, and such a bin can't close. No bench run reached the state in about 1,900 closes, so the term is likely dead logic; it is kept in the RTL as written.
+   * - vws_extent_fifo, the hold of the written count during a core_clk reset stuck off
+     - The early zero count needs at least four core_clk and three dev_clk edges to cross, and the core_clk reset reaches the dev side through its own synchronizer in two dev_clk cycles (datasheet section 8.1), after which the dev side no longer reads the count. Only a dev_clk slower than specified would reveal it.

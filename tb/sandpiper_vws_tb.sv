@@ -106,13 +106,14 @@ module sandpiper_vws_tb;
     localparam int THROUGHPUT     = 16;
     localparam int LIVENESS       = 17;
     localparam int ERROR_CODES    = 18;
-    localparam int CLASS_COUNT    = 19;
+    localparam int TEST_MODE      = 19;
+    localparam int CLASS_COUNT    = 20;
 
     string class_names [CLASS_COUNT] = '{
         "origin", "watermark", "address_order", "extent_shape", "exactly_once",
         "beat_fields", "tags", "reuse_timing", "reuse_answer", "status",
         "registers", "reset_ports", "handshake", "recovery", "drain_rules",
-        "capacity", "throughput", "liveness", "secded"
+        "capacity", "throughput", "liveness", "secded", "test_mode"
     };
 
     int class_checked  [CLASS_COUNT];
@@ -1132,6 +1133,10 @@ module sandpiper_vws_tb;
     bit           next_watermark_valid;
     logic [63:0]  next_watermark_lsn = '0;
 
+    // Set while the bench holds test mode, when core_clk and dev_clk no
+    // longer clock the registers behind the ports
+    bit           scan_window;
+
     always @(posedge core_clk) begin : core_side
         real now;
         bit  expected_answer;
@@ -1152,14 +1157,14 @@ module sandpiper_vws_tb;
             core_low_edges = 0;
             core_high_edges++;
         end
-        core_strict = !core_rst_n && core_low_edges > RESET_MARGIN;
+        core_strict = !core_rst_n && core_low_edges > RESET_MARGIN && !scan_window;
 
         // Ports that must show the reset
         if (core_strict) begin
             `EXPECT(RESET_PORTS, !victim_tready, ("victim_tready high during core_clk reset"))
             `EXPECT(RESET_PORTS, !reuse_request_ready, ("reuse_request_ready high during core_clk reset"))
         end
-        if (core_rst_n && core_high_edges > RELEASE_MARGIN)
+        if (core_rst_n && core_high_edges > RELEASE_MARGIN && !scan_window)
             `EXPECT(RESET_PORTS, reuse_request_ready, ("reuse_request_ready low outside core_clk reset"))
 
         // End of recovery
@@ -1399,7 +1404,7 @@ module sandpiper_vws_tb;
         // Outside reset completion_ready may fall only while the crossing
         // can be full: eight completions taken within the time it needs to
         // pass them to core_clk at one per cycle.
-        if (dev_rst_n && dev_high_edges > RELEASE_MARGIN && !completion_ready) begin
+        if (dev_rst_n && dev_high_edges > RELEASE_MARGIN && !completion_ready && !scan_window) begin
             ready_low_cycles++;
             if (core_rst_n && now - last_core_release > 25.0)
                 `EXPECT(RESET_PORTS, recent_completions.size() >= 8 && now - recent_completions[recent_completions.size() - 8] < 30.0,
@@ -2485,6 +2490,10 @@ module sandpiper_vws_tb;
             send_victim({random32()[7:0], random32()});
             read_register(8'(register));
         end
+
+        // Target and double-error bits unarmed, then writes to the other
+        // settings, whose low bits differ, must leave them as written
+        write_register(ERROR_INJECT, 32'h0000_0006);
         write_register(DRAIN_RUNS, 32'hFFFF_FFE5);
         send_victim({random32()[7:0], random32()});
         write_register(DRAIN_AGE, 32'h1234_ABCD);
@@ -2492,6 +2501,7 @@ module sandpiper_vws_tb;
         read_register(DRAIN_RUNS);
         read_register(DRAIN_AGE);
         read_register(STORE_LIMIT);
+        read_register(ERROR_INJECT);
         for (int register = 0; register < 16; register++)
             if (read_only(8'(register))) begin
                 write_register(8'(register), 32'hFFFF_FFFF);
@@ -2509,6 +2519,8 @@ module sandpiper_vws_tb;
         write_register(DRAIN_RUNS, 32'd8);
         write_register(DRAIN_AGE, 32'd1024);
         write_register(STORE_LIMIT, 32'd448);
+        read_register(ERROR_INJECT);
+        write_register(ERROR_INJECT, 32'h0);
         wait_answers();
     endtask
 
@@ -3269,6 +3281,111 @@ module sandpiper_vws_tb;
     endtask
 
     // ========================================================================
+    // Test: capture mode
+    // ========================================================================
+
+    // Test inputs change 1 ns after a rising edge of scan_clk
+    task automatic scan_step(int count = 1);
+        /*verilator no_inline_task*/
+        repeat (count) @(posedge scan_clk);
+        #1.0;
+    endtask
+
+    // One launch and one capture pulse in each domain
+    task automatic trigger_pair();
+        /*verilator no_inline_task*/
+        test_trigger = 1'b1;
+        scan_step();
+        test_trigger = 1'b0;
+        scan_step();
+    endtask
+
+    // Every interface idle, so that no monitor counts a frozen handshake
+    task automatic enter_capture();
+        /*verilator no_inline_task*/
+        reuse_percent = 0;
+        while (request_offered || reuse_pending.size() > 0)
+            @(posedge core_clk);
+        extent_manual       = 1'b1;
+        extent_manual_ready = 1'b0;
+        cycles(4);
+        scan_window = 1'b1;
+        scan_step();
+        test_mode = 1'b1;
+        scan_step();
+    endtask
+
+    task automatic leave_capture();
+        /*verilator no_inline_task*/
+        test_mode = 1'b0;
+        scan_step(2);
+        scan_window   = 1'b0;
+        extent_manual = 1'b0;
+    endtask
+
+    task automatic test_capture();
+        /*verilator no_inline_task*/
+        int  first;
+        real stopped;
+        real domain_cycles;
+        completion_delay_low  = 20.0;
+        completion_delay_high = 100.0;
+        watermark_mode  = WATERMARK_FIXED;
+        watermark_value = next_lsn + 64'd10000;
+        write_register(DRAIN_AGE, 32'd600);
+        wait_answers();
+
+        // Without triggers the core_clk registers see no edge, so DRAIN_AGE
+        // counts only the cycles outside capture mode
+        first = victim_total;
+        send_victim({granule_in_bin(random_range(0, bin_count - 1)), 5'd9});
+        wait_stream();
+        cycles(40);
+        enter_capture();
+        stopped = $realtime;
+        scan_step(100);
+        leave_capture();
+        stopped = $realtime - stopped;
+        wait_quiet("capture without triggers");
+        domain_cycles = (seen_time[first] - accept_time[first] - stopped) / core_period;
+        $display("NOTE page left %0.1f functional cycles after arrival, %0.1f ns in capture mode", domain_cycles, stopped);
+        `EXPECT(TEST_MODE, domain_cycles >= 590.0,
+                ("page left %0.1f functional cycles after arrival with DRAIN_AGE at 600 and %0.1f ns in capture mode",
+                 domain_cycles, stopped))
+
+        // In test mode core_rst_n reaches the reset pipeline directly: the
+        // registers leave reset two pulses after it rises and the registered
+        // reuse_request_ready rises one pulse later
+        enter_capture();
+        both_requested   = 1'b0;
+        core_assert_time = $realtime;
+        core_rst_n       = 1'b0;
+        scan_step();
+        repeat (10)
+            trigger_pair();
+        `EXPECT(TEST_MODE, !reuse_request_ready && !victim_tready,
+                ("reuse_request_ready %b victim_tready %b after ten triggers with core_rst_n low in capture mode",
+                 reuse_request_ready, victim_tready))
+        core_release_time = $realtime;
+        core_rst_n        = 1'b1;
+        scan_step();
+        repeat (2)
+            trigger_pair();
+        `EXPECT(TEST_MODE, reuse_request_ready,
+                ("reuse_request_ready low two triggers after core_rst_n rose in capture mode"))
+        leave_capture();
+        wait_recovery();
+
+        // The reset in capture mode was a core_clk reset
+        read_register(DRAIN_AGE);
+        read_register(VICTIM_COUNT);
+        wait_answers();
+        reuse_percent = 20;
+        traffic_burst(600);
+        final_checks();
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -3343,9 +3460,10 @@ module sandpiper_vws_tb;
         class_required[THROUGHPUT]  = test_name == "workload" || test_name == "sequential" || test_name == "one_bin"
                                       || test_name == "review";
         class_required[ERROR_CODES] = test_name == "secded";
+        class_required[TEST_MODE]   = test_name == "capture";
         class_required[CAPACITY]    = 1'b1;
         class_required[HANDSHAKE]   = test_name != "workload" && test_name != "sequential" && test_name != "one_bin"
-                                      && test_name != "secded";
+                                      && test_name != "secded" && test_name != "capture";
         class_required[ADDRESS_ORDER] = test_name != "sequential";
         class_required[RECOVERY]    = test_name == "resets" || test_name == "reset_min" || test_name == "review"
                                       || test_name == "secded";
@@ -3377,6 +3495,7 @@ module sandpiper_vws_tb;
             "corners":    test_corners();
             "secded":     test_secded();
             "review":     test_review();
+            "capture":    test_capture();
             default: begin
                 $display("ERROR unknown test %s", test_name);
                 class_failed[LIVENESS]++;
