@@ -140,7 +140,7 @@ that covers it. Bench runs are named by their plusargs
 ======================
 
 The covers that have run are listed in the following table, with their
-result at commit 40c5d6a or later. A cover that is not listed has not run
+result at the commit named in the row, or at commit 40c5d6a or later. A cover that is not listed has not run
 yet.
 
 .. list-table::
@@ -160,8 +160,8 @@ yet.
      - scheduler unit tests full_bin and full_close; reference case full_bin (129 victims into one bin held, then released, and a full bin with every threshold off)
      - pass after the full-bin close of commit 745edd8; the case had deadlocked before
    * - R4, R5, B3
-     - scheduler unit test sustained (1.63 cycles per page sequential, 1.62 spread); the top-level bench figures are listed in the README
-     - unit figures pass; bench figures open
+     - scheduler unit test sustained (1.63 cycles per page sequential, 1.62 spread); top-level bench runs test=workload and test=sequential
+     - pass: 1.672 and 1.978 core cycles per page (bench at commit 5b21d53)
    * - L1, S3, S7
      - hand-off unit tests core_reset, both_reset, mixed and sweep (330 resets across one crossing); first Murphi model
      - pass
@@ -186,6 +186,6 @@ yet.
    * - B5
      - cell count per unit at the first synthesis (run 01)
      - done; the block is 1.7 times the planned cell count
-   * - B1, S4, S6
-     - insertion delay script, watermark across a core reset and sequential throughput at the completion bound in the top-level bench
-     - open
+   * - S4, S6
+     - bench runs test=resets (watermark held as a level across core_clk resets) and test=sequential at the completion bound
+     - pass (bench at commit 5b21d53)
