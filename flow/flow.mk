@@ -58,7 +58,9 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-FLOW_SYNTH_INPUTS = flow/config.mk $(DESIGN_JSON) $(FLOW_RTL_FILES) $(FLOW_SDC_FILES)
+# design.json counts through its file list only, so that bench settings
+# there never start synthesis again
+FLOW_SYNTH_INPUTS = flow/config.mk $(FLOW_RTL_FILES) $(FLOW_SDC_FILES)
 
 $(FLOW_STAMPS)/1_synth.sha: flow-force
 	$(call flow_content_stamp,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
