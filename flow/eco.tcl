@@ -44,7 +44,9 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
+# Changed nets are estimated from placement until they are routed again.
+# Incremental global routing can't serve here, since the routed database has
+# no guides for the repair to read (RSZ-0074).
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 5
@@ -97,7 +99,8 @@ foreach name [dict keys $rerouted] {
 }
 puts "ECO: [llength $changed] cells new or changed, [dict size $rerouted] nets routed again"
 
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
+# Guides for every net; the router keeps the wires that are left
+global_route -congestion_report_file $reports_dir/5_3_congestion.rpt
 
 detailed_route \
   -output_drc $reports_dir/5_3_route_drc.rpt \
