@@ -36,10 +36,10 @@ following table, from the flow's own stage reports with constraints/flow.sdc.
      - Cells
    * - placement and repair
      - placement estimate, ideal clocks
-     - -0.1
-     - +96.8
-     - +0.7
-     - 89,451
+     - +0.4
+     - +91.2
+     - +0.4
+     - 89,460
    * - clock tree and repair
      - placement estimate
      - +0.3

@@ -50,3 +50,21 @@ wires. The runs are listed in the following table.
      - 0
      - not run
      - 19,232
+   * - 04 clock tree trials
+     - b93e4a6
+     - clock tree (trial copies)
+     - not measured (insertion 408 ps core_clk, 292 ps dev_clk)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+   * - 05 first full pass
+     - b93e4a6
+     - GDS and full sign-off
+     - +0.4 (placed), +0.3 (CTS), -75.4 (GRT), -120.7 (routed, extracted)
+     - -22,195 (routed)
+     - -1.8 (FF, func); -22.6 (FF, shift output hold)
+     - 0
+     - 0 in the router; 8,114 M4.W.3 in sign-off
+     - 13,145 cells, 32,516 die

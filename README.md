@@ -2,49 +2,60 @@
 
 Sandpiper-VWS is the victim write-back ordering scheduler of a database storage offload controller. It takes dirty page victims from the eviction engine on a 128-bit stream, holds each one until the log writer reports its page LSN durable, and hands the pages to the device interface in address order, merged into extents of up to 32 contiguous pages. A 64-entry in-flight table holds each frame until the device completes its page and answers the controller's frame reuse checks. The block is written in SystemVerilog and implemented flat in ASAP7 at 800 MHz (core_clk) and 1 GHz (dev_clk), with an on-chip clock controller in each clock path and three modes (func, shift, capture).
 
-![Block after the clock tree, run 03](runs/cts_run03.png)
+![Final block, run 05](runs/final_run05.png)
 
-The picture shows the block after the clock tree in run 03 (north up): the fabric hub's ports along the north edge, clocks and test ports on the west edge, six run buffers in the south-west, the two store banks in the centre and the extent FIFO column in the north-east.
+The picture shows the routed block of run 05 (north up): the fabric hub's ports along the north edge, clock and test ports at the north end of the west edge, six run buffers in the south-west, the two store banks in the middle of the south half and the extent FIFO column at the east edge.
 
 ## Status
 
-The block is **not signed off**. It is placed, stitched and has its clock trees; global routing has no overflow. Detailed routing, the GDS and the full sign-off run are open, and so is a clean pass from the floorplan with the project's constraints (run 03). The RTL is not frozen. Every open item stands in `signoff/pending` with its reason.
+The block is **not signed off**: the last sign-off run (run 05) gave SIGNOFF FAIL. It has been taken from RTL to GDS, and every sign-off check and every own check has run on the routed block in func, shift and capture at SS, TT and FF. Closed: the function checks on the RTL (bench, coverage, mutants), equivalence, crossings, LVS as far as the kit allows, power, IR drop, routing, antennas, macros and grid, the scan shift, the four-state run and the controller simulation. Open: setup on the merge loop after extraction, a few hold and slew misses, core_clk insertion delay, DRC markers at the SRAM supply vias, the capture run on netlists, and the command's register matching against the RTL. Each open item stands in `signoff/pending` with its figure and cause, and the run records in `runs/` give the diagnosis.
 
-The figures below come from commit 06e4c05 and the runs named in each row (records in `runs/`). Bench figures come from the top-level bench at that commit. The tree of run 03 was built while the flow read an old development SDC; only its repair was rerun with the project's constraints, so its timing is a check of that fix, not a clean pass, and a full pass from the floorplan is the next run.
+**RTL freeze:** the RTL is frozen at commit b93e4a6. Later commits change tests, constraints, flow scripts and documents only.
+
+The figures below come from run 05, made with the RTL of commit b93e4a6 and the flow and checks of commit aaecf3a. Flat timing across a hierarchy does not apply, because the block is a single flat level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | 1.25 ns, slack at least 0 | +1.7 ps after the clock tree and repair with constraints/flow.sdc (estimated wires) | 03 (repair rerun) |
-| dev_clk setup at SS | 1.0 ns, slack at least 0 | +87.1 ps after the clock tree and repair | 03 (repair rerun) |
-| Hold at FF | slack at least 0, 8 ps uncertainty | +9.8 ps core_clk, +10.8 ps dev_clk, 4,465 hold buffers | 03 (repair rerun) |
-| Setup and hold in func, shift and capture after routing | met | not run: no routed database | |
-| Clock skew per domain | at most 80 ps | 61 ps core_clk, 52 ps dev_clk at SS (func) | 03 |
-| Insertion delay per domain | at most 350 ps | 540 ps core_clk, 410 ps dev_clk at SS: missed | 03 |
-| Global route overflow | none | 0 on every layer | 03 |
-| Size | about 50,000 cells (ceiling 100,000) | 82,913 synthesized cells at six bins | 01, 02 |
+| Setup at SS, 5 % OCV, 3 % uncertainty, func and capture | slack at least 0 | core_clk -120.7 ps (375 endpoints, merge loop); dev_clk +89.3 ps: missed | 05 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | -1.8 ps at FF in func and capture (9 endpoints); -19.0 ps hold and -22.6 ps output hold at FF in shift: missed | 05 |
+| Placed timing, func, SS | within 5 % of the period | core_clk +0.4 ps, dev_clk +91.2 ps (ideal clocks, estimated wires) | 05 |
+| Clock skew per domain, every mode | at most 80 ps | core_clk 68.2 ps, dev_clk 49.9 ps at SS (own clock check, extracted) | 05 |
+| Insertion delay with the controller | at most 350 ps | core_clk 418 ps (shift 433 ps), dev_clk 277 ps (shift 288 ps) at SS: core_clk missed | 05 |
+| Controller pulses | two per trigger, phases at least 45 % | two per trigger at SS and FF, narrowest phase 48.8 % | 05 |
+| Global route overflow | none | 0 on every layer | 05 |
+| Detailed route | clean | 0 violations, 0 antenna violations | 05 |
+| DRC | no class beyond a stock block's | 8,114 M4.W.3 markers at SRAM supply vias: missed | 05 |
+| Static IR drop | 3 % per rail | 0.55 % VDD, 0.79 % VSS (supplies ideal at the M6 pins) | 05 |
+| SLVT share | at most 32 % of cells | 3.8 % (3,625 of 95,791) | 05 |
+| Size | about 50,000 cells (ceiling 100,000) | 82,279 synthesized cells at six bins: plan missed, ceiling met | 05 |
 | SRAMs | 12 at eight bins | 10 at six bins (NUM_BINS set from the first synthesis) | 01 |
-| Utilization at the floorplan | 53 % | 53.06 % (62.2 % after the clock tree) | 02, 03 |
-| Outline | about 1.6:1, long side north | 222.91 x 139.32 um core, 1.600 | 02 |
-| SLVT share | at most 32 % of cells | 3.7 % with the clock tree | 03 |
-| Static IR drop | 3 % per rail | not run | |
-| Sustained output | at most 2.0 core cycles per page | 1.649 (workload run) | bench |
-| Sequential stream at the completion bound | at most 2.0 | 1.978 | bench |
-| Reuse answer | within 4 core cycles | 3 cycles by design, unit test `unit-handoff` | |
+| Outline | about 1.6:1, long side north | die 226.80 x 143.37 um (32,516 um2), core 222.48 x 139.05 um, 1.600 | 05 |
+| Utilization | 53 % at the floorplan | 53 % at the floorplan, 60.5 % routed (fill excluded) | 05 |
+| Power | | 58.0 mW (workload activity, typical SRAM views: estimate) | 05 |
+| Sustained output | at most 2.0 core cycles per page | 1.672 (workload run) | bench, 5b21d53 |
+| Sequential stream at the completion bound | at most 2.0 | 1.978 | bench, 5b21d53 |
+| Reuse answer | within 4 core cycles | 3 cycles, every answer checked by the bench | bench, 5b21d53 |
+| Coverage | 90 % of lines and branches | 99.7 % of lines, 99.1 % of branches | 05 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 05 |
 
-The plan's size of about 50,000 cells is missed: at the smallest bin count that the requirements allow, the bins and the merge alone are about 55,000 cells (run 01). Flat timing across a hierarchy does not apply, because the block is a single flat level.
+Figures that involve the SRAMs rest on their typical-only timing views and the project's own models, so they are estimates.
 
-Own checks and their state:
+The plan's size of about 50,000 cells is missed: at the smallest bin count that the requirements allow, the bins and the merge alone are about 55,000 cells (run 01).
+
+Own checks and their state on the final block of run 05:
 
 | Check | Command | State |
 |---|---|---|
 | unit tests of every unit | `make unit` | pass |
 | Murphi models | `make model` | pass (2.7 million and 140,000 states) |
-| reference cases | `make -f model/model.mk case-bench` | pass |
-| four-state reset run, RTL | `make xcheck` | pass |
-| four-state reset run, netlists | `make xcheck NETLIST=...` | fails: `test_scan_out` carries data registers without reset in func mode |
-| scan shift through every chain | `make scan-shift` | pass on the stitched database (11 chains) |
+| reference cases | `make case-bench` | pass |
+| four-state reset run, RTL and final netlist | `make xcheck`, `make xcheck NETLIST=build/flow/db/6_final.v` | pass; scan outputs, undefined outside shift mode, are counted but not judged |
+| scan shift through every chain | `make scan-shift SCAN_DB=build/flow/db/6_final.odb` | pass (11 chains) |
+| controller simulation with SS and FF delays | `make occ-sim` | pass |
+| insertion, skew and stage budgets per domain, mode and corner; SLVT share; utilization | `make clock-check` | fails on core_clk insertion (418 ps) and its tree budget |
 | floorplan and scan targets | `make ci-place` | pass |
-| controller simulation on the routed netlist, insertion and skew script, IR drop | | not written or not run: no routed database |
+
+Known weaknesses: three mutants of the sign-off draw survive because no specified use shows them at the ports (listed with the reason in the specification, section 10); one of them points at a term of vws_bin that is likely dead logic. The ECO stage (`flow/eco.tcl`) does not complete (run 05). Clock-path slew is not limited by the project's SDC, so no own slew script is needed; the sign-off command's own clock-slew check fails on 6 pins.
 
 ## Layout of the repository
 
@@ -64,15 +75,18 @@ Own checks and their state:
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and, for `make model` only, Debian's rumur.
+The project needs the machine's `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, ImageMagick, Python 3 with pytest, and, for `make model` only, Debian's rumur.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: unit tests, the sign-off function checks on the RTL, the flow through global placement with its floorplan check, and the early sign-off run |
+| `make test` | the CI run: unit tests, the sign-off function checks on the RTL (bench, coverage, mutants), the flow through global placement with its floorplan check, and the early sign-off run |
 | `make unit` | unit tests of every unit |
-| `make -f flow/flow.mk place` | synthesis to placement with timing repair, into `build/flow/` |
+| `make -f tb/bench.mk bench` | the ten top-level bench runs |
+| `make -f flow/flow.mk gds` | synthesis to GDS, into `build/flow/` |
+| `make handoff` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC per mode |
+| `make signoff` | the flow to GDS and the hand-off views, the sign-off command and the own checks on the final block |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make -f model/model.mk cases` | regenerates the expected outputs of the reference cases |
 
