@@ -175,17 +175,20 @@ yet.
      - controller unit test (make unit-infra), load, capture and unload; a copy with the scan side closed on the rising edge fails it
      - pass
    * - L5
-     - case analysis on the select flip-flops in each mode's SDC; the early sign-off run and constraints/check_clocks.tcl on the placed database in all three modes
-     - pass before routing; sign-off timing on the routed block open
+     - case analysis on the select flip-flops in each mode's SDC; sign-off timing on the routed block in func, shift and capture (run 05); controller simulation with SS and FF delays on the routed netlist (make occ-sim, run 05)
+     - constraints, exceptions and the controller simulation pass (two pulses per trigger, narrowest phase 48.8 %); slack open (setup -120.7 ps at SS in func and capture)
    * - B2
-     - placed timing at SS (run 02): the merge loop meets 1.25 ns
-     - pass before the clock tree
+     - placed timing at SS (runs 02 and 05) and sign-off timing on the routed block (run 05)
+     - placed +0.4 ps; after routing the merge loop misses by 120.7 ps at SS (375 endpoints): open
    * - B4
-     - floorplan check on the placed database (make ci-place)
-     - pass; global route overflow open
+     - floorplan check on the placed database (make ci-place); global and detailed routing (run 05)
+     - pass: no global route overflow, detailed route clean
    * - B5
      - cell count per unit at the first synthesis (run 01)
      - done; the block is 1.7 times the planned cell count
+   * - B1
+     - own clock check on the routed block, per domain, mode and corner (make clock-check, run 05)
+     - dev_clk 277 ps at SS in func (288 ps in shift) against 350: pass; core_clk 418 ps: open
    * - S4, S6
      - bench runs test=resets (watermark held as a level across core_clk resets) and test=sequential at the completion bound
      - pass (bench at commit 5b21d53)
