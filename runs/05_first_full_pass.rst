@@ -97,8 +97,10 @@ the macro grid (flow/pdn.tcl).
 4 Sign-off and own checks
 =========================
 
-The sign-off verdict was SIGNOFF FAIL. The checks that are not met are listed
-in the following table; every other check passed. signoff/pending holds each
+The recorded sign-off run gave SIGNOFF FAIL with 22 checks passed, six open
+(gatesim, rtl, drc, slack, clocks, electrical) and the antenna check not
+applicable, since the kit has no antenna rules. The checks that are not met
+are listed in the following table. signoff/pending holds each
 with its figure.
 
 .. list-table::

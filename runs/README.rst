@@ -6,7 +6,9 @@
 Run table
 ==========
 
-Each run that decided something has a record beside this table. Timing is
+Each run that decided something has a record beside this table. The file
+signoff.csv beside it is written by ``signoff run --record`` and holds the
+figures of the last recorded sign-off run (run 05). Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Figures before the clock tree use ideal clocks and estimated
 wires. The runs are listed in the following table.
