@@ -131,6 +131,9 @@ shift through all 11 chains of the final database and the controller
 simulation at SS and FF on the extracted netlist passed (narrowest phase
 487.6 ps, 48.8 % of the period, dev_clk at SS).
 
-Not run: timing views and abstract of this database as hand-off views (make
-handoff was written but not run in this pass), and the ECO stage to
-completion.
+The hand-off views were then written from the final database (make handoff):
+GDS, LEF abstract, Liberty timing models at SS and FF from sessions of one
+corner each, netlist, SPEF and one SDC per mode with the port budgets
+resolved to reference pins. They were not read back into a test top.
+
+Not run: the ECO stage to completion.
