@@ -117,7 +117,7 @@ with its figure.
    * - drc
      - 8,114 M4.W.3 markers (SRAM supply vias)
    * - gatesim
-     - the capture run fails on both netlists (the block never resumes after capture mode); it passes on the RTL
+     - the capture run fails on both netlists, from a fault of the simulator build that the command uses (section 5); it passes on the RTL
    * - rtl
      - 1,293 registers differ by the command's register matching, while equiv passes in func mode
    * - own clock check
@@ -130,6 +130,30 @@ antennas, macros and grid. The four-state run on the final netlist, the scan
 shift through all 11 chains of the final database and the controller
 simulation at SS and FF on the extracted netlist passed (narrowest phase
 487.6 ps, 48.8 % of the period, dev_clk at SS).
+
+5 Gate-level capture run
+========================
+
+In the command's netlist build, Verilator's DFG optimisation moves the term
+core_rst_n & test_mode of the core reset synchronizer's test bypass (an AO21
+computing test_mode ? core_rst_n : second_stage) into a temporary that is
+recomputed only on core_clk edges. When the bench raises test_mode at
+146.000 ns, the gate's output reads 0 for 875 ps with all three inputs at 1,
+both core reset pipelines take the false 0, and the core domain is reset
+just before its clock stops for capture mode. The victim is lost and the run
+ends on its liveness check::
+
+    ERROR 38676.875 ns liveness: capture without triggers: block not quiet after
+    30000 cycles (beats 0, answers 0, victims 1, device 0, extent open 0, recovery 0)
+
+The clock controllers change state at the same times as on the RTL. The same
+netlist, bench and plusargs pass when the build adds -fno-dfg, from every
+start state tried, so the item stays open as a fault of the tool, with the
+project's own build of the capture and resets runs on the final netlist as
+the stand-in.
+
+6 Hand-off views
+================
 
 The hand-off views were then written from the final database (make handoff):
 GDS, LEF abstract, Liberty timing models at SS and FF from sessions of one

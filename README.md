@@ -8,7 +8,7 @@ The picture shows the routed block of run 05 (north up): the fabric hub's ports 
 
 ## Status
 
-The block is **not signed off**: the last sign-off run (run 05) gave SIGNOFF FAIL. It has been taken from RTL to GDS, and every sign-off check and every own check has run on the routed block in func, shift and capture at SS, TT and FF. Closed: the function checks on the RTL (bench, coverage, mutants), equivalence, crossings, LVS as far as the kit allows, power, IR drop, routing, antennas, macros and grid, the scan shift, the four-state run and the controller simulation. Open: setup on the merge loop after extraction, a few hold and slew misses, core_clk insertion delay, DRC markers at the SRAM supply vias, the capture run on netlists, and the command's register matching against the RTL. Each open item stands in `signoff/pending` with its figure and cause, and the run records in `runs/` give the diagnosis.
+The block is **not signed off**: the last sign-off run (run 05) gave SIGNOFF FAIL. It has been taken from RTL to GDS, and every sign-off check and every own check has run on the routed block in func, shift and capture at SS, TT and FF. Closed: the function checks on the RTL (bench, coverage, mutants), equivalence, crossings, LVS as far as the kit allows, power, IR drop, routing, antennas, macros and grid, the scan shift, the four-state run and the controller simulation. Open: setup on the merge loop after extraction, a few hold and slew misses, core_clk insertion delay, DRC markers at the SRAM supply vias, the capture run on netlists (a fault of the command's simulator build), and the command's register matching against the RTL. Each open item stands in `signoff/pending` with its figure and cause, and the run records in `runs/` give the diagnosis.
 
 **RTL freeze:** the RTL is frozen at commit b93e4a6. Later commits change tests, constraints, flow scripts and documents only.
 
@@ -54,6 +54,8 @@ Own checks and their state on the final block of run 05:
 | controller simulation with SS and FF delays | `make occ-sim` | pass |
 | insertion, skew and stage budgets per domain, mode and corner; SLVT share; utilization | `make clock-check` | fails on core_clk insertion (418 ps) and its tree budget |
 | floorplan and scan targets | `make ci-place` | pass |
+
+The sign-off command's gate-level check fails the capture run on both netlists because of its simulator build: Verilator's DFG optimisation leaves the core reset synchronizer's test bypass gate at a stale value when test_mode rises (run 05, section 5). The item is open with a reason that starts with 'tool:', and the same runs built with -fno-dfg on the final netlist stand in for it.
 
 Known weaknesses: three mutants of the sign-off draw survive because no specified use shows them at the ports (listed with the reason in the specification, section 10); one of them points at a term of vws_bin that is likely dead logic. The ECO stage (`flow/eco.tcl`) does not complete (run 05). Clock-path slew is not limited by the project's SDC, so no own slew script is needed; the sign-off command's own clock-slew check fails on 6 pins.
 
