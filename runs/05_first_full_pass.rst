@@ -129,7 +129,13 @@ cells' pins, since the kit has no LVS deck), power (58.0 mW), static IR drop
 antennas, macros and grid. The four-state run on the final netlist, the scan
 shift through all 11 chains of the final database and the controller
 simulation at SS and FF on the extracted netlist passed (narrowest phase
-487.6 ps, 48.8 % of the period, dev_clk at SS).
+487.6 ps, 48.8 % of the period, dev_clk at SS). Each own check was seen to
+fail on a bad input: the clock check on this block's core_clk insertion, the
+controller simulation on a netlist with the pulse gate's enable stuck and on
+one with an inverter slowed by 60 ps, and the scan shift on a chain report
+with two registers of chain 0 swapped::
+
+    SCAN-NETLIST FAIL: chain 0 differs from the report at position 0
 
 5 Gate-level capture run
 ========================
