@@ -8,7 +8,7 @@ The picture shows the routed block of run 05 (north up): the fabric hub's ports 
 
 ## Status
 
-The block is **not signed off**: the last sign-off run (run 05) gave SIGNOFF FAIL. It has been taken from RTL to GDS, and every sign-off check and every own check has run on the routed block in func, shift and capture at SS, TT and FF. Closed: the function checks on the RTL (bench, coverage, mutants), equivalence, crossings, LVS as far as the kit allows, power, IR drop, routing, antennas, macros and grid, the scan shift, the four-state run and the controller simulation. Open: setup on the merge loop after extraction, a few hold and slew misses, core_clk insertion delay, DRC markers at the SRAM supply vias, the capture run on netlists (a fault of the command's simulator build), and the command's register matching against the RTL. Each open item stands in `signoff/pending` with its figure and cause, and the run records in `runs/` give the diagnosis.
+The block is **not signed off**: the last sign-off run (run 05) gave SIGNOFF FAIL. It has been taken from RTL to GDS, and every sign-off check and every own check has run on the routed block in func, shift and capture at SS, TT and FF. Closed: the function checks on the RTL (bench, coverage, mutants), equivalence, crossings, LVS as far as the kit allows, power, IR drop, routing (the router's antenna check is clean; the kit has no antenna rules for sign-off), macros and grid, the scan shift, the four-state run and the controller simulation. Open: setup on the merge loop after extraction, a few hold and slew misses, core_clk insertion delay, DRC markers at the SRAM supply vias, the capture run on netlists (a fault of the command's simulator build), and the command's register matching against the RTL. Each open item stands in `signoff/pending` with its figure and cause, and the run records in `runs/` give the diagnosis.
 
 **RTL freeze:** the RTL is frozen at commit b93e4a6. Later commits change tests, constraints, flow scripts and documents only.
 
