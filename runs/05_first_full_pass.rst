@@ -86,9 +86,12 @@ the first cell swap::
     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
     4# odb::dbInst::swapMaster(odb::dbMaster*)
 
-The fill stage therefore reads the detailed route directly. The next pass
-should repair the merge paths before routing with a setup margin of about
-120 ps, which the extraction-to-estimate gap of this run gives.
+The fill stage therefore reads the detailed route directly. A repair of the
+tree database with a setup margin of 120 ps, the gap between the estimate
+and extraction in this run, was then tried in a scratch copy: it found 1,322
+endpoints under the margin and had not finished its first pass after 25
+minutes, so it was stopped. The merge loop needs a change of structure or a
+closer wire estimate rather than more repair.
 
 The DRC markers (M4.W.3, 8,114 in the 69 windows that the deck ran) sit at
 2.7 um steps in y along the SRAMs' M4 supply rails, at the M4 to M5 vias of
