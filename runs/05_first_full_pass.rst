@@ -157,9 +157,9 @@ ends on its liveness check::
 
 The clock controllers change state at the same times as on the RTL. The same
 netlist, bench and plusargs pass when the build adds -fno-dfg, from every
-start state tried, so the item stays open as a fault of the tool, with the
-project's own build of the capture and resets runs on the final netlist as
-the stand-in.
+start state tried (builds made by hand for this diagnosis), so the item stays
+open as a fault of the tool. A project script that builds those runs on the
+final netlist with -fno-dfg, to stand in for the check, is not in place yet.
 
 6 Hand-off views
 ================
