@@ -160,6 +160,14 @@ netlist, bench and plusargs pass when the build adds -fno-dfg, from every
 start state tried (builds made by hand for this diagnosis), so the item stays
 open as a fault of the tool. A project script that builds those runs on the
 final netlist with -fno-dfg, to stand in for the check, is not in place yet.
+A trial of such a script, with the kit's own cell models, passed the capture
+run from three start states but failed the resets run from all three::
+
+    ERROR 30245.625 ns reset_ports: reuse_request_ready high during core_clk reset
+
+The command's netlist build with -fno-dfg passed that run, so the difference
+lies in the cell models or in the netlist preparation; it was not found, and
+the trial script was not committed.
 
 6 Hand-off views
 ================

@@ -55,7 +55,7 @@ Own checks and their state on the final block of run 05:
 | insertion, skew and stage budgets per domain, mode and corner; SLVT share; utilization | `make clock-check` | fails on core_clk insertion (418 ps) and its tree budget |
 | floorplan and scan targets | `make ci-place` | pass |
 
-The sign-off command's gate-level check fails the capture run on both netlists because of its simulator build: Verilator's DFG optimisation leaves the core reset synchronizer's test bypass gate at a stale value when test_mode rises (run 05, section 5). The item is open with a reason that starts with 'tool:'. The same netlist, bench and plusargs passed when rebuilt by hand with -fno-dfg; the project's own stand-in script for that run is not in place yet.
+The sign-off command's gate-level check fails the capture run on both netlists because of its simulator build: Verilator's DFG optimisation leaves the core reset synchronizer's test bypass gate at a stale value when test_mode rises (run 05, section 5). The item is open with a reason that starts with 'tool:'. The same netlist, bench and plusargs passed when rebuilt by hand with -fno-dfg; the project's own stand-in script for that run is not in place yet. A trial of it, built from the kit's cell models, passed the capture run but failed the resets run (reuse_request_ready high during a core_clk reset at 30245.625 ns), which the command's own netlist build with -fno-dfg did not show; the cause is not found and stands as a listed weakness.
 
 Known weaknesses: three mutants of the sign-off draw survive because no specified use shows them at the ports (listed with the reason in the specification, section 10); one of them points at a term of vws_bin that is likely dead logic. The ECO stage (`flow/eco.tcl`) does not complete (run 05). Clock-path slew is not limited by the project's SDC, so no own slew script is needed; the sign-off command's own clock-slew check fails on 6 pins.
 
