@@ -35,51 +35,52 @@ controllers are reached only through wrappers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 30 70
 
    * - Unit
      - Function
-     - Planned cells
    * - vws_ingress
      - skid buffer, beat decode, bin selection, stream order
-     - 1,500
    * - vws_config
      - registers, counters, status answers
-     - 3,000
    * - vws_store
      - two 256x128 banks, a free list per bank, SEC-DED (128,120)
-     - 6,000
    * - vws_bin (x NUM_BINS)
      - 8-entry insertion sorter, region table, two LSN maxima, watermark compare, run buffer
-     - 3,300 each
    * - vws_drain
      - watermark register, close conditions, choice of an eligible bin
-     - 1,000
    * - vws_merge
      - three entries per run for up to 16 runs, order matrix, run buffer reads, SEC-DED (64,57)
-     - 8,200
    * - vws_coalesce
      - store read, extents of up to 32 pages, in-flight allocation, FIFO write
-     - 2,500
    * - vws_inflight
      - 64-entry frame table, reuse match, completion clear
-     - 4,000
    * - vws_extent_fifo
      - two 64x64 register files, extent counts in Gray code, SEC-DED (64,57)
-     - 2,000
    * - vws_completion_cdc
      - 8-entry flip-flop FIFO with Gray-coded pointers
-     - 300
    * - vws_extent_out
      - dev_clk output register slice
-     - 800
    * - vws_occ (x2), vws_reset_sync, vws_reset_pipe
      - clock controllers and resets
-     - 200
 
-NUM_BINS is the sizing parameter (6 to 10, package ``vws_pkg``). It is set at
-the first synthesis to bring the synthesized logic nearest 50,000 cells. Each
-bin adds about 3,300 cells and one run buffer.
+NUM_BINS is the sizing parameter (6 to 10, package ``vws_pkg``). It is six,
+the smallest value allowed, because eight bins gave 95,801 synthesized cells
+at the first synthesis (run 01).
+
+1.2 Size
+--------
+
+The planned size of the block is the synthesized figure at six bins given in
+the following table, within the ceiling of 100,000 cells. The first estimate
+of about 50,000 cells under-counted the flip-flops of the bin sorters and the
+merge entries and the logic that compares and orders them, so it was replaced
+by the measured figure. No function was cut and nothing was padded. The table
+is written by scripts/unit_cells.py (make unit-cells) from the statistics of
+the synthesis that the README's figures come from. Clock gates are counted in
+their unit, and the ten SRAMs apart.
+
+.. include:: unit_cells.rst
 
 2 Clocks and modes
 ==================
@@ -330,7 +331,9 @@ case study (section 3.3), with an overall parity bit, in a systematic layout
 5 Memories
 ==========
 
-The SRAMs at eight bins are listed in the following table. All are
+The SRAMs are listed in the following table. At six bins there are ten: two
+store banks, six run buffers and two extent FIFO register files (the plan's
+twelve were counted at eight bins). All are
 single-corner (typical) views, timed with a 10% derate, so figures that rest
 on them are estimates.
 

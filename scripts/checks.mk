@@ -106,3 +106,13 @@ clock-check:
 	    grep -q "^CLOCK-MODE $$mode PASS" $(CHECKS_BUILD)/clock/$$mode.log || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "CLOCK-CHECK PASS"; else echo "CLOCK-CHECK FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Cells per unit
+# ----------------------------------------------------------------------------
+
+UNIT_CELLS_STAT ?= $(FLOW_ORFS_WORK)/reports/asap7/sandpiper_vws/base/synth_stat.txt
+
+.PHONY: unit-cells
+unit-cells: $(FLOW_NETLIST)
+	python3 scripts/unit_cells.py $(UNIT_CELLS_STAT) doc/unit_cells.rst

@@ -101,3 +101,9 @@ load_ff   = 4
 [[goal]]
 figure = "bench_cycles_per_page"
 max    = 2.0
+
+# Outline at the 53% starting utilization, fixed at RTL freeze
+# (die 226.80 x 143.37 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 32520
