@@ -33,7 +33,7 @@ include scripts/occ.mk
 # The README's test command, and what CI runs
 test: ci
 
-ci: unit signoff-function ci-place signoff-early
+ci: unit signoff-function ci-place pin-order-check signoff-early
 
 unit: model-test unit-infra unit-front unit-sched unit-handoff
 

@@ -116,3 +116,28 @@ UNIT_CELLS_STAT ?= $(FLOW_ORFS_WORK)/reports/asap7/sandpiper_vws/base/synth_stat
 .PHONY: unit-cells
 unit-cells: $(FLOW_NETLIST)
 	python3 scripts/unit_cells.py $(UNIT_CELLS_STAT) doc/unit_cells.rst
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+PIN_DB    ?= $(FLOW_DB)/6_final.odb
+PIN_BUILD := build/pins
+
+.PHONY: pin-order pin-order-check
+
+# The datasheet's table, from the final database
+pin-order:
+	@mkdir -p $(PIN_BUILD)
+	PIN_DB=$(PIN_DB) PIN_TABLE=doc/pin_order.rst openroad -no_init -no_splash -exit -threads 1 \
+	  scripts/pin_order.tcl > $(PIN_BUILD)/pin_order.log 2>&1 || { tail -5 $(PIN_BUILD)/pin_order.log; exit 1; }
+	python3 tests/pins/check_pin_order.py doc/pin_order.rst doc/specification.rst
+
+# The placed database's pins equal the table, which follows the hub order
+pin-order-check: $(FLOW_DB)/3_2_scan_stitch.odb
+	@mkdir -p $(PIN_BUILD)
+	PIN_DB=$(FLOW_DB)/3_2_scan_stitch.odb PIN_TABLE=$(PIN_BUILD)/pin_order.rst \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl \
+	  > $(PIN_BUILD)/pin_order.log 2>&1 || { tail -5 $(PIN_BUILD)/pin_order.log; exit 1; }
+	python3 tests/pins/check_pin_order.py doc/pin_order.rst doc/specification.rst
+	diff -u doc/pin_order.rst $(PIN_BUILD)/pin_order.rst
