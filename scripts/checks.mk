@@ -141,3 +141,19 @@ pin-order-check: $(FLOW_DB)/3_2_scan_stitch.odb
 	  > $(PIN_BUILD)/pin_order.log 2>&1 || { tail -5 $(PIN_BUILD)/pin_order.log; exit 1; }
 	python3 tests/pins/check_pin_order.py doc/pin_order.rst doc/specification.rst
 	diff -u doc/pin_order.rst $(PIN_BUILD)/pin_order.rst
+
+# ----------------------------------------------------------------------------
+# Register behind each port
+# ----------------------------------------------------------------------------
+
+PORT_DB   ?= $(FLOW_DB)/6_final.odb
+PORT_SPEF ?= $(FLOW_DB)/6_final.spef
+
+.PHONY: port-registers
+port-registers:
+	@mkdir -p build/ports
+	$(FLOW_STAGE_ENV) PORT_DB=$(abspath $(PORT_DB)) PORT_SPEF=$(abspath $(PORT_SPEF)) \
+	  PORT_TABLE=$(abspath doc/port_registers.rst) \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/port_registers.tcl \
+	  > build/ports/port_registers.log 2>&1 || { tail -5 build/ports/port_registers.log; exit 1; }
+	@tail -1 build/ports/port_registers.log
