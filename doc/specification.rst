@@ -373,11 +373,12 @@ macro is oriented to face the logic that it serves.
 6 Floorplan
 ===========
 
-The outline is sized from the synthesized netlist by the floorplan stage
-(flow/floorplan.tcl). At six bins the standard cells take 11,035 um2 and the
-ten macros 5,444 um2. At the starting utilization of 53 % the core needs
-31,090 um2, and with an aspect of 1.6 that gives 516 rows of 0.27 um, so the
-core is 222.91 x 139.32 um. The die adds a margin of 2.16 um on each side.
+The outline is fixed by the floorplan stage (flow/floorplan.tcl) at a die of
+226.80 x 143.37 um (32,516 um2) and a core of 222.48 x 139.05 um, which is
+515 rows of 0.27 um with an aspect of 1.600. It was sized in run 05 from the
+netlist at six bins, with the ten macros' 5,444 um2, at a starting
+utilization of 53 %. The die adds a margin of 2.16 um on each side.
+A later netlist changes the utilization, never the outline.
 
 Data flows west to east, from the victim pins at the north-west corner to
 the extent pins at the north-east corner. The fabric hub abuts the north edge,

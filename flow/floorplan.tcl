@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : outline sized from the synthesized netlist
+# floorplan.tcl : fixed outline and its utilization
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -34,13 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Height on whole rows, width on whole sites, long side north
-set site        [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
-set row_height  [ord::dbu_to_microns [$site getHeight]]
-set site_width  [ord::dbu_to_microns [$site getWidth]]
-set core_target [expr { ($cell_area + $macro_area) / $target_utilization }]
-set core_height [expr { $row_height * round(sqrt($core_target / $aspect_ratio) / $row_height) }]
-set core_width  [expr { $site_width * round($aspect_ratio * $core_height / $site_width) }]
+# The outline was sized at 53 % from the netlist of run 05 and is now fixed,
+# so a later netlist changes the utilization, never the die.
+set core_width  222.48
+set core_height 139.05
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 
 puts [format "Floorplan %-22s %10d" "standard cells" $cell_count]

@@ -34,8 +34,6 @@ foreach corner {slow fast} {
 # Settings
 # ----------------------------------------------------------------------------
 
-set target_utilization 0.53
-set aspect_ratio       1.6
 set core_margin        2.16
 set macro_halo         2.16
 set edge_clearance     14.0
