@@ -56,6 +56,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Arrays become flip-flops under their RTL names before any memory pass
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
