@@ -54,10 +54,24 @@ set_output_delay {*}$scan_side -min 0    [get_ports test_scan_out*] -add_delay
 set asynchronous_inputs [get_ports {core_rst_n dev_rst_n test_trigger}]
 set_input_delay {*}$core_side 0 $asynchronous_inputs
 
+# Shift mode holds every interface to its budget against scan_clk, on which
+# the dev_clk registers arrive ahead of the mean (80 ps at FF in run 05). The
+# budgets are added beside the PLL clock ones, so that hold repair sees them.
+set core_side [concat $scan_side -add_delay]
+set dev_side  $core_side
+source $constraints/interfaces.sdc
+
 # ----------------------------------------------------------------------------
 # Crossings and resets
 # ----------------------------------------------------------------------------
 
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
+
+# Shift mode times the completion entries as ordinary scan_clk paths, so
+# their hold exception is narrowed to paths launched on dev_clk
+unset_path_exceptions -hold -from [get_cells completion_cdc/entry_tag*] -to [get_pins completion_cdc/clear_tag*/D]
+set_false_path -hold -from [get_clocks dev_clk] -through [get_pins completion_cdc/entry_tag*/QN] \
+  -to [get_pins completion_cdc/clear_tag*/D]
+
 source $constraints/controller_crossings.sdc

@@ -28,8 +28,11 @@ report_worst_slack -min
 # on extracted parasitics, in the ECO stage.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# Extraction read hold up to 10 ps below these estimates where run 05's
+# paths sat at the margin, so 12 ps is kept here
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 global_connect
