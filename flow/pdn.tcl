@@ -40,7 +40,12 @@ add_pdn_ring -grid macros -layers {M5 M6} -widths {0.216 0.288} -spacings {0.096
   -core_offsets {0.384 0.384}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
+
+# pdngen names a via by its cut array only, and the core pass below reuses
+# any via of that name. This one fills the 96 nm high SRAM pins, and on the
+# core's M2 to M5 stacks that M4 pad breaks M4.W.3 (an even multiple of the
+# 24 nm minimum width). Its own cut pitch keeps the two vias apart.
+add_pdn_connect -grid macros -layers {M4 M5} -cut_pitch {0.072 0.072}
 add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 pdngen -reset
