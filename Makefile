@@ -25,6 +25,7 @@ include tests/unit/handoff/handoff.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/occ.mk
+include scripts/gatesim.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -62,6 +63,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=build/flow/db/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory occ-sim OCC_DB=build/flow/db/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory gatesim-standin || status=1; \
 	exit $$status
 
 clean:
