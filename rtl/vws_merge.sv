@@ -509,25 +509,46 @@ module vws_merge
     logic [OUTPUT_DEPTH-1:0]                   output_end;
     logic [OUTPUT_DEPTH-1:0][ADDRESS_BITS-1:0] output_address;
     logic [OUTPUT_DEPTH-1:0][SLOT_BITS-1:0]    output_slot;
+    logic [OUTPUT_DEPTH-1:0]                   output_valid_next;
     logic [2:0]                                output_count;
-    logic [2:0]                                output_committed;
+    logic [2:0]                                output_count_next;
+    logic [2:0]                                output_committed_next;
+    logic                                      output_room;
 
     logic                    keep_page;
     logic                    held_release;
     logic                    held_flush;
+    logic                    held_valid_next;
+    logic                    held_end_next;
     logic                    output_push;
     logic                    output_pop;
 
     always_comb begin
         output_count = '0;
+        output_count_next = '0;
         for (int i = 0; i < OUTPUT_DEPTH; i++) begin
             output_count = output_count + 3'(output_valid[i]);
+            output_count_next = output_count_next + 3'(output_valid_next[i]);
         end
     end
 
-    // Room for every page already on its way to the output
-    assign output_committed = output_count + 3'(picked_valid) + 3'(held_valid & held_end);
-    assign choose_enable    = (phase == CHOOSE) & (output_committed < 3'(OUTPUT_DEPTH));
+    // Room for every page already on its way to the output, counted one
+    // cycle ahead so that the choice starts from a register. The choice of
+    // this cycle arrives late, so it only selects between the two compares.
+    assign output_committed_next = output_count_next + 3'(held_valid_next & held_end_next);
+    assign choose_enable         = (phase == CHOOSE) & output_room;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            output_room <= 1'b1;
+        end
+        else if (choice_any) begin
+            output_room <= output_committed_next < 3'(OUTPUT_DEPTH - 1);
+        end
+        else begin
+            output_room <= output_committed_next < 3'(OUTPUT_DEPTH);
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -538,13 +559,8 @@ module vws_merge
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (choice_any) begin
-            picked_drop <= |(choice & head_drop);
-            picked_last <= choice_last;
-        end
-    end
-
+    // The picked registers load in every cycle and are read only after a
+    // choice, so the late choice_any drives no load enable.
     always_comb begin
         picked_address_next = '0;
         picked_slot_next = '0;
@@ -555,10 +571,10 @@ module vws_merge
     end
 
     always_ff @(posedge clock) begin
-        if (choice_any) begin
-            picked_address <= picked_address_next;
-            picked_slot <= picked_slot_next;
-        end
+        picked_drop <= |(choice & head_drop);
+        picked_last <= choice_last;
+        picked_address <= picked_address_next;
+        picked_slot <= picked_slot_next;
     end
 
     assign keep_page    = picked_valid & !picked_drop;
@@ -567,21 +583,30 @@ module vws_merge
     assign output_push  = held_release | held_flush;
     assign output_pop   = output_valid[0] & page_ready;
 
+    always_comb begin
+        held_valid_next = held_valid;
+        held_end_next = held_end;
+        if (keep_page) begin
+            held_valid_next = 1'b1;
+            held_end_next = picked_last;
+        end
+        else if (picked_valid && picked_last) begin
+            held_end_next = held_valid;
+        end
+        else if (held_flush) begin
+            held_valid_next = 1'b0;
+            held_end_next = 1'b0;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
             held_valid <= 1'b0;
             held_end <= 1'b0;
         end
-        else if (keep_page) begin
-            held_valid <= 1'b1;
-            held_end <= picked_last;
-        end
-        else if (picked_valid && picked_last) begin
-            held_end <= held_valid;
-        end
-        else if (held_flush) begin
-            held_valid <= 1'b0;
-            held_end <= 1'b0;
+        else begin
+            held_valid <= held_valid_next;
+            held_end <= held_end_next;
         end
     end
 
@@ -609,12 +634,14 @@ module vws_merge
     assign shifted_lower = {shifted_valid[OUTPUT_DEPTH-2:0], 1'b1};
     assign push_here     = {OUTPUT_DEPTH{output_push}} & ~shifted_valid & shifted_lower;
 
+    assign output_valid_next = shifted_valid | push_here;
+
     always_ff @(posedge clock) begin
         if (reset) begin
             output_valid <= '0;
         end
         else begin
-            output_valid <= shifted_valid | push_here;
+            output_valid <= output_valid_next;
         end
     end
 
