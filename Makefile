@@ -64,6 +64,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory occ-sim OCC_DB=build/flow/db/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory gatesim-standin || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 clean:

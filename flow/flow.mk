@@ -197,22 +197,133 @@ ci-place: $(FLOW_DB)/3_2_scan_stitch.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR   ?= build/handoff
-HANDOFF_VIEWS := lef sdc_func sdc_shift sdc_capture slow fast
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 1
+HANDOFF_MODES   := func shift capture
+HANDOFF_CORNERS := ss ff
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_BASE    := $(HANDOFF_DIR)/sandpiper_vws
 
-# Each view in a session of its own
-handoff: $(FLOW_FINAL_VIEWS) $(FLOW_DB)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	for view in $(HANDOFF_VIEWS); do \
-	    $(FLOW_STAGE_ENV) HANDOFF_VIEW=$$view HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	        openroad -no_init -no_splash -exit -threads 2 flow/handoff.tcl \
-	        > $(FLOW_LOGS)/handoff_$$view.log 2>&1 & \
-	done; wait
-	cp $(FLOW_DB)/6_final.gds $(HANDOFF_DIR)/sandpiper_vws.gds
-	cp $(FLOW_DB)/6_final.v $(HANDOFF_DIR)/sandpiper_vws.v
-	cp $(FLOW_DB)/6_final.spef $(HANDOFF_DIR)/sandpiper_vws.spef
-	@for file in sandpiper_vws.lef sandpiper_vws.func.sdc sandpiper_vws.shift.sdc sandpiper_vws.capture.sdc \
-	    sandpiper_vws_slow.lib sandpiper_vws_fast.lib; do \
-	    test -s $(HANDOFF_DIR)/$$file || { echo "missing hand-off view $$file"; exit 1; }; \
+HANDOFF_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef)
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc)
+HANDOFF_LIB   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                   $(HANDOFF_BASE)_$(mode)_$(corner).lib $(HANDOFF_BASE)_$(mode)_$(corner)_min.lib))
+HANDOFF_VIEWS := $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_sim.v \
+                 $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB)
+
+# Every view rebuilds after the final database or the script changes
+HANDOFF_INPUTS := $(FLOW_DB)/6_final.odb flow/handoff.tcl
+
+# One session a view. $(1) view, $(2) log name, $(3) further settings
+define handoff_session
+	@mkdir -p $(HANDOFF_LOGS)
+	$(FLOW_STAGE_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$(1) $(3) \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl \
+	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+	@test -s $@ || { echo "empty hand-off view $@"; exit 1; }
+endef
+
+$(HANDOFF_BASE).gds: $(FLOW_DB)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BASE).v: $(FLOW_DB)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BASE)_sim.v: $(HANDOFF_INPUTS)
+	$(call handoff_session,netlist,netlist)
+
+$(HANDOFF_BASE).lef: $(HANDOFF_INPUTS)
+	$(call handoff_session,lef,lef)
+
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_INPUTS)
+	$(call handoff_session,spef,spef_$*,HANDOFF_CORNER=$*)
+
+# The budgets' reference registers are picked on both corners' parasitics
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SPEF) $(FLOW_SDC_FILES)
+	$(call handoff_session,sdc,sdc_$*,HANDOFF_MODE=$*)
+
+# The latest paths, and the earliest in the _min model
+define handoff_model
+$(HANDOFF_BASE)_$(1)_$(2).lib $(HANDOFF_BASE)_$(1)_$(2)_min.lib &: \
+  $(HANDOFF_INPUTS) $(HANDOFF_BASE)_$(1).sdc $(HANDOFF_BASE)_$(2).spef
+	$$(call handoff_session,lib,lib_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+	@test -s $(HANDOFF_BASE)_$(1)_$(2)_min.lib || { echo "empty hand-off view $(HANDOFF_BASE)_$(1)_$(2)_min.lib"; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# make -j 2 runs two sessions at a time
+handoff: $(HANDOFF_VIEWS)
+	@for view in $(HANDOFF_VIEWS); do \
+	    test -s $$view || { echo "HANDOFF FAIL: $$view missing or empty"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF_DIR)
+	@ls -l $(HANDOFF_VIEWS)
+	@echo "HANDOFF PASS: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back
+# ----------------------------------------------------------------------------
+
+# The block from its LEF and Liberty in a test top, between hub registers,
+# timed in each mode and corner and compared with the block's own timing
+HANDOFF_CHECK      ?= build/handoff_check
+HANDOFF_CHECK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_CHECK_ENV   = ORFS_VARS=$(abspath $(FLOW_ORFS_VARS)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+                      CHECK_BUILD=$(abspath $(HANDOFF_CHECK))
+HANDOFF_CHECK_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+.PHONY: handoff-check
+
+$(HANDOFF_CHECK)/handoff_top.v: tests/handoff_top/elaborate.tcl tests/handoff_top/handoff_top.v \
+  tests/handoff_top/launch_register.v tests/handoff_top/capture_register.v $(HANDOFF_BASE)_func_ss.lib
+	@mkdir -p $(@D)
+	$(HANDOFF_CHECK_ENV) CHECK_CELLS=$(HANDOFF_CHECK_CELLS) CHECK_MODEL=$(abspath $(HANDOFF_BASE))_func_ss.lib \
+	  yosys -q -c tests/handoff_top/elaborate.tcl > $(HANDOFF_CHECK)/elaborate.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/elaborate.log; exit 1; }
+
+$(HANDOFF_CHECK)/handoff_top.odb: $(HANDOFF_CHECK)/handoff_top.v $(HANDOFF_BASE).lef tests/handoff_top/place.tcl
+	$(HANDOFF_CHECK_ENV) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) tests/handoff_top/place.tcl \
+	  > $(HANDOFF_CHECK)/place.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/place.log; exit 1; }
+
+# $(1) mode, $(2) corner
+define handoff_check_run
+$(HANDOFF_CHECK)/block_$(1)_$(2).tcl: tests/handoff_top/block_timing.tcl $(HANDOFF_BASE).v \
+  $(HANDOFF_BASE)_$(1).sdc $(HANDOFF_BASE)_$(2).spef
+	@mkdir -p $$(@D)
+	$(HANDOFF_CHECK_ENV) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) tests/handoff_top/block_timing.tcl \
+	  > $(HANDOFF_CHECK)/block_$(1)_$(2).log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF_CHECK)/block_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_CHECK)/top_$(1)_$(2).log: tests/handoff_top/top_timing.tcl tests/handoff_top/handoff_top.sdc \
+  $(HANDOFF_CHECK)/handoff_top.odb $(HANDOFF_CHECK)/block_$(1)_$(2).tcl \
+  $(HANDOFF_BASE)_$(1)_$(2).lib $(HANDOFF_BASE)_$(1)_$(2)_min.lib
+	$(HANDOFF_CHECK_ENV) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) tests/handoff_top/top_timing.tcl \
+	  > $$@.partial 2>&1 || { tail -20 $$@.partial; exit 1; }
+	mv $$@.partial $$@
+endef
+$(foreach run,$(HANDOFF_CHECK_RUNS),$(eval $(call handoff_check_run,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
+
+# A run without its verdict line counts as failed
+handoff-check: handoff $(foreach run,$(HANDOFF_CHECK_RUNS),$(HANDOFF_CHECK)/top_$(run).log)
+	@status=0; \
+	for run in $(HANDOFF_CHECK_RUNS); do \
+	    log=$(HANDOFF_CHECK)/top_$$run.log; \
+	    { grep -h '^\(LATENCY\|FAIL\)' $$log || true; } | sed -n "s/^/$$run /; 1,20p"; \
+	    grep -q '^HANDOFF-CHECK .* PASS' $$log || status=1; \
+	done; \
+	grep -h -m1 '^mode ' $(HANDOFF_CHECK)/top_func_ss.log > $(HANDOFF_CHECK)/summary.txt; \
+	for run in $(HANDOFF_CHECK_RUNS); do \
+	    grep -h '^ROW ' $(HANDOFF_CHECK)/top_$$run.log | cut -c5- >> $(HANDOFF_CHECK)/summary.txt; \
+	done; \
+	cat $(HANDOFF_CHECK)/summary.txt; \
+	grep -h '^HANDOFF-CHECK' $(foreach run,$(HANDOFF_CHECK_RUNS),$(HANDOFF_CHECK)/top_$(run).log); \
+	if [ $$status = 0 ]; then echo "HANDOFF-CHECK PASS"; else echo "HANDOFF-CHECK FAIL"; exit 1; fi
+
+# The abstract and the models are committed, and sign-off proves that they
+# equal the views just built. This renews the committed copies.
+.PHONY: handoff-update
+handoff-update: $(HANDOFF_BASE).lef $(HANDOFF_LIB)
+	@mkdir -p handoff
+	cp $^ handoff/

@@ -181,3 +181,15 @@ files    = ["tb/vws_case_tb.sv"]
 plusargs = ["+cases=sequential_granules,equal_address +seed=1",
             "+cases=random_bins,store_limit +seed=2 +gaps=20 +backpressure=20",
             "+cases=configuration,malformed_beats,error_inject,watermark_hold,stalled_victim,full_bin +seed=3 +gaps=10 +backpressure=40"]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, equal to the views just built
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/sandpiper_vws.lef"
+built     = "build/handoff/sandpiper_vws.lef"
+
+[[rebuilt]]
+committed = "handoff/sandpiper_vws_*.lib"
+built     = "build/handoff/sandpiper_vws_*.lib"
