@@ -126,7 +126,7 @@ FLOW_CLOCK_INPUTS = flow/clock_setup.tcl flow/load_built.tcl $(FLOW_SDC_FILES)
 # The tree and its repair run in two sessions (see load_built.tcl)
 $(eval $(call flow_stage,4_1_cts_tree,cts,$(FLOW_DB)/3_3_repair.odb $(FLOW_CLOCK_INPUTS)))
 $(eval $(call flow_stage,4_1_cts,cts_repair,$(FLOW_DB)/4_1_cts_tree.odb $(FLOW_CLOCK_INPUTS)))
-$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DB)/4_1_cts.odb $(FLOW_CLOCK_INPUTS)))
+$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DB)/4_1_cts.odb $(FLOW_CLOCK_INPUTS) flow/vt_swap.tcl))
 $(eval $(call flow_stage,5_2_detailed_route,detail_route,$(FLOW_DB)/5_1_global_route.odb $(FLOW_CLOCK_INPUTS)))
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_DB)/5_2_detailed_route.odb $(FLOW_CLOCK_INPUTS)))
 

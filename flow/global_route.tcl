@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_setup.tcl
+source $::env(FLOW_DIR)/vt_swap.tcl
 set previous_stage 4_1_cts
 source $::env(FLOW_DIR)/load_built.tcl
 
@@ -28,6 +29,10 @@ report_worst_slack -min
 # on extracted parasitics, in the ECO stage.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# Extraction read run 05's worst paths about 45 ps below these estimates.
+# SLVT twins on every path under 60 ps buy that back without touching a wire.
+swap_slow_paths 60 0.25 4
 
 # Extraction read hold up to 10 ps below these estimates where run 05's
 # paths sat at the margin, so 12 ps is kept here
