@@ -157,23 +157,28 @@ module vws_merge
 
     logic [ENTRIES_BITS-1:0]                 entries_left;
     logic                                    choose_enable;
-    logic [RUNS-1:0]                         row_ready;
+    logic [RUNS-1:0]                         head_select;
     logic [RUNS-1:0]                         choice;
     logic [RUNS-1:0]                         chosen;
+    logic                                    select_active;
+    logic                                    chosen_any;
     logic                                    choice_any;
     logic                                    choice_last;
 
-    // A run goes next when its head goes before every other head
+    // The head register selects the leading run, whose head goes before
+    // every other head, so the choice waits only for the output room. It is
+    // the run being promoted during a head load.
     always_comb begin
         for (int r = 0; r < RUNS; r++) begin
-            row_ready[r] = &order[r];
-            choice[r] = choose_enable & head_valid[r] & row_ready[r];
+            choice[r] = choose_enable & head_select[r];
             chosen[r] = choice[r] | promote[r];
         end
     end
 
-    assign choice_any  = |choice;
-    assign choice_last = (entries_left == ENTRIES_BITS'(1));
+    assign select_active = choose_enable | ((phase == LOAD) & (load_step == 2'd2));
+    assign chosen_any    = select_active & (|head_select);
+    assign choice_any    = |choice;
+    assign choice_last   = (entries_left == ENTRIES_BITS'(1));
 
     // Next entry of the chosen run. The sort key puts a dropped entry ahead
     // of every kept one, so that it leaves at once without holding back the
@@ -188,15 +193,15 @@ module vws_merge
         next_valid = 1'b0;
         next_key = '0;
         for (int r = 0; r < RUNS; r++) begin
-            next_valid = next_valid | (chosen[r] & next_present[r]);
-            next_key = next_key | ({(ADDRESS_BITS + 1){chosen[r]}} & {!waiting_drop[r], waiting_address[r]});
+            next_valid = next_valid | (head_select[r] & next_present[r]);
+            next_key = next_key | ({(ADDRESS_BITS + 1){head_select[r]}} & {!waiting_drop[r], waiting_address[r]});
             head_key[r] = {!head_drop[r], head_address[r]};
         end
     end
 
     always_comb begin
         for (int s = 0; s < RUNS; s++) begin
-            chosen_below[s] = |(chosen & RUNS'((1 << s) - 1));
+            chosen_below[s] = |(head_select & RUNS'((1 << s) - 1));
         end
     end
 
@@ -233,6 +238,42 @@ module vws_merge
         end
     end
 
+    // Leading run after a choice or a promotion: the chosen run if its new
+    // head goes before every other head, else the run that was second. The
+    // matrix rows are read only for the second place, so the compare of the
+    // new head ends in a 16-input AND instead of feeding the next choice.
+    logic [RUNS-1:0] second;
+    logic            new_head_first;
+    logic [RUNS-1:0] leader;
+
+    always_comb begin
+        new_head_first = 1'b1;
+        for (int s = 0; s < RUNS; s++) begin
+            new_head_first = new_head_first & (goes_before[s] | head_select[s]);
+        end
+        for (int r = 0; r < RUNS; r++) begin
+            second[r] = &(order[r] | head_select);
+            if (head_select[r]) begin
+                leader[r] = next_present[r] & new_head_first;
+            end
+            else begin
+                leader[r] = head_valid[r] & !goes_before[r] & second[r];
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset || drain_start) begin
+            head_select <= '0;
+        end
+        else if (phase == LOAD && load_step == 2'd1) begin
+            head_select <= load_onehot;
+        end
+        else if (chosen_any) begin
+            head_select <= leader;
+        end
+    end
+
     // ========================================================================
     // Run-buffer read
     // ========================================================================
@@ -240,23 +281,27 @@ module vws_merge
     logic [RUNS-1:0]                     unread;
     logic [RUNS-1:0]                     choice_read_run;
     logic                                choice_read;
+    logic                                selected_unread;
     logic [RUNBUF_ADDRESS_BITS-1:0]      choice_address;
     logic                                landing_valid;
     logic [RUNS-1:0]                     landing_run;
 
+    // Address and request come from the head register, so that the output
+    // room gates only the final request term on its way to the run buffers.
     always_comb begin
         choice_address = '0;
         for (int r = 0; r < RUNS; r++) begin
             unread[r] = read_pointer[r] <= {1'b0, run_last[r]};
             choice_read_run[r] = chosen[r] & unread[r];
             choice_address = choice_address
-                           | ({RUNBUF_ADDRESS_BITS{chosen[r]}} & {run_region[r], INDEX_BITS'(read_pointer[r])});
+                           | ({RUNBUF_ADDRESS_BITS{head_select[r]}} & {run_region[r], INDEX_BITS'(read_pointer[r])});
         end
     end
 
-    assign choice_read  = |choice_read_run;
-    assign read_request = bin_select & {NUM_BINS{load_read | choice_read}};
-    assign read_address = load_read ? {load_region, INDEX_BITS'(load_step[0])} : choice_address;
+    assign selected_unread = |(head_select & unread);
+    assign choice_read     = select_active & selected_unread;
+    assign read_request    = bin_select & {NUM_BINS{load_read | choice_read}};
+    assign read_address    = load_read ? {load_region, INDEX_BITS'(load_step[0])} : choice_address;
 
     always_ff @(posedge clock) begin
         if (reset) begin
