@@ -31,17 +31,35 @@ views just built.
      - sandpiper_vws.lef
      - size, pins with layer and shape, obstructions on M1 to M7, supply pins on M6
    * - Netlist
-     - sandpiper_vws.v, sandpiper_vws.sim.v
-     - final netlist, and the same without physical-only cells for simulation
+     - sandpiper_vws.v, sandpiper_vws_sim.v
+     - final netlist, and the same without fill, tap and decap cells for simulation
    * - Parasitics
-     - sandpiper_vws.slow.spef, sandpiper_vws.fast.spef
-     - extracted at the SS and FF corners
+     - sandpiper_vws_ss.spef, sandpiper_vws_ff.spef
+     - extracted for the SS and FF corners
    * - Constraints
-     - sandpiper_vws.func.sdc, .shift.sdc, .capture.sdc
-     - one file per mode, self-contained, port budgets as numbers
+     - sandpiper_vws_MODE.sdc
+     - one self-contained file per mode (func, shift, capture)
    * - Timing models
-     - sandpiper_vws.MODE.slow.lib, sandpiper_vws.MODE.fast.lib
-     - one model per mode and corner, each written with one corner loaded
+     - sandpiper_vws_MODE_CORNER.lib, sandpiper_vws_MODE_CORNER_min.lib
+     - one model per mode and corner (ss, ff), each written with one corner loaded, and a model of the earliest paths
+
+Each timing model gives the latest path of every arc. OpenSTA keeps only one
+of two plain arcs between the same pins, so the earliest output paths are
+written to a second model, which is read with ``read_liberty -min``. Without
+it, output hold at the top reads up to 33 ps optimistic. Input setup and hold
+values carry the block's 5 % derates.
+
+The port budgets in each SDC are numbers against the clock arrival at one
+reference register of the domain (``-reference_pin``), the register whose
+arrival is nearest the domain's mean. A single latency figure cannot stand
+for both corners, because the mean arrival differs by about 115 ps between
+SS and FF. The comment above each budget gives the mean arrival at both
+corners. No file of the sign-off installation is read by these SDCs.
+
+The views are read back by ``make handoff-check``. It places the block from
+its LEF in a test top with hub registers on both sides of every interface,
+times it in each mode at both corners from the models, and compares every
+check and the clock latency with the block's own timing.
 
 2 Clocks
 ========
