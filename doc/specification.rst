@@ -267,9 +267,12 @@ did not cover.
 vws_drain registers the watermark port, keeps the highest watermark seen, and
 picks one eligible bin at a time, round robin. The merge keeps three entries
 for each run of the draining bin (head, next and one in flight) and an order
-matrix that records, for every pair of runs, whose head goes first. Each cycle
-the run whose row is all ones is chosen. Its next entry becomes its head and
-is compared with the other 15 heads to rewrite its row and column, and a read
+matrix that records, for every pair of runs, whose head goes first. A
+registered one-hot select holds the run whose head goes before every other
+head, and that run is chosen in each cycle. Its next entry becomes its head and
+is compared with the other 15 heads to rewrite its row and column. The select
+moves to the chosen run again if its new head still goes first, or else to
+the run in second place, found from the same registers. A read
 of the following entry is issued to the single-port run buffer. The corrected
 read data lands two cycles after the choice, so one run can be chosen in
 every cycle. On equal addresses the older run goes first, by a 5-bit run
@@ -461,7 +464,7 @@ following table.
      - every output driven by a register (500 ps outside)
    * - merge choice, head to head
      - one cycle
-     - 16-input AND of the order matrix, one-hot select of the next entry, one 40-bit compare with run age, matrix update
+     - registered head select, select of the next entry, one 41-bit compare with run age, 16-input AND into the head select and the matrix update
    * - run buffer refill
      - two cycles
      - address in cycle one, read, correct and write next in cycle two
