@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_setup.tcl
-set previous_stage 5_3_clock_reroute
+set previous_stage 5_2_detailed_route
 source $::env(FLOW_DIR)/load_built.tcl
 
 # ----------------------------------------------------------------------------

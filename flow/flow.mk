@@ -128,12 +128,11 @@ $(eval $(call flow_stage,4_1_cts_tree,cts,$(FLOW_DB)/3_3_repair.odb $(FLOW_CLOCK
 $(eval $(call flow_stage,4_1_cts,cts_repair,$(FLOW_DB)/4_1_cts_tree.odb $(FLOW_CLOCK_INPUTS)))
 $(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DB)/4_1_cts.odb $(FLOW_CLOCK_INPUTS) flow/vt_swap.tcl))
 $(eval $(call flow_stage,5_2_detailed_route,detail_route,$(FLOW_DB)/5_1_global_route.odb $(FLOW_CLOCK_INPUTS)))
-$(eval $(call flow_stage,5_3_clock_reroute,clock_reroute,$(FLOW_DB)/5_2_detailed_route.odb $(FLOW_CLOCK_INPUTS)))
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_DB)/5_2_detailed_route.odb $(FLOW_CLOCK_INPUTS)))
 
 cts: $(FLOW_DB)/4_1_cts.odb
 
-route: $(FLOW_DB)/5_3_clock_reroute.odb
+route: $(FLOW_DB)/5_2_detailed_route.odb
 
 # Outside the main chain until it completes (run 05)
 eco: $(FLOW_DB)/5_3_eco.odb
@@ -144,9 +143,9 @@ eco: $(FLOW_DB)/5_3_eco.odb
 
 FLOW_FINAL_VIEWS = $(FLOW_DB)/6_final.odb $(FLOW_DB)/6_final.def $(FLOW_DB)/6_final.v
 
-$(FLOW_STAMPS)/6_1_fill_final.sha: flow-force | $(FLOW_DB)/5_3_clock_reroute.odb
+$(FLOW_STAMPS)/6_1_fill_final.sha: flow-force | $(FLOW_DB)/5_2_detailed_route.odb
 	$(call flow_content_stamp,flow/fill_final.tcl $(FLOW_COMMON_INPUTS) $(FLOW_CLOCK_INPUTS) \
-	  $(FLOW_DB)/5_3_clock_reroute.odb)
+	  $(FLOW_DB)/5_2_detailed_route.odb)
 
 # The picture needs Qt, which runs without a display only off screen
 $(FLOW_FINAL_VIEWS) &: $(FLOW_STAMPS)/6_1_fill_final.sha
