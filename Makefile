@@ -57,7 +57,7 @@ SIGNOFF_OUT := build/signoff/full
 signoff: gds handoff
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || status=1; \
 	tail -n 40 build/signoff/full.log; \
 	$(MAKE) --no-print-directory xcheck NETLIST=build/flow/db/6_final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=build/flow/db/6_final.odb || status=1; \
