@@ -8,9 +8,9 @@ The picture shows the routed block of run 05 (north up): the fabric hub's ports 
 
 ## Status
 
-The block is **not signed off**: the last sign-off run (run 05) gave SIGNOFF FAIL. It has been taken from RTL to GDS, and every sign-off check and every own check has run on the routed block in func, shift and capture at SS, TT and FF. Closed: the function checks on the RTL (bench, coverage, mutants), equivalence, crossings, LVS as far as the kit allows, power, IR drop, routing (the router's antenna check is clean; the kit has no antenna rules for sign-off), macros and grid, the scan shift, the four-state run and the controller simulation. Open: setup on the merge loop after extraction, a few hold and slew misses, core_clk insertion delay, DRC markers at the SRAM supply vias, the capture run on netlists (a fault of the command's simulator build), and the command's register matching against the RTL. Each open item stands in `signoff/pending` with its figure and cause, and the run records in `runs/` give the diagnosis.
+The block is **not signed off**. The last completed sign-off run (run 05) gave SIGNOFF FAIL, and the figures below come from it. Since then every open class has a fix at its cause in the RTL, synthesis, constraints or flow (runs/07_closure_pass.rst lists each with its report): the merge loop (registered room flag and head select), the rtl check (arrays mapped before synthesis's memory passes), DRC (the macro grid's via), shift-mode hold (budgets against scan_clk in the flow SDC), the clock structure (trunk, H-tree and clock gates split by place), an SLVT swap at global route, and the gate-level stand-in. Run 07 takes them from a clean checkout through `make signoff`; it reached +2.9 ps core_clk setup and 360.5 ps insertion at global route (estimated wires) and is being routed. Each open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze:** the RTL is frozen at commit b93e4a6. Later commits change tests, constraints, flow scripts and documents only.
+**RTL:** frozen at commit b93e4a6 for run 05. Two merge changes followed, each called for by a timing report quoted in its commit (4e0136e, ae3603d); the bench, coverage and mutants were rerun on each.
 
 The figures below come from run 05, made with the RTL of commit b93e4a6 and the flow and checks of commit aaecf3a. Flat timing across a hierarchy does not apply, because the block is a single flat level.
 
@@ -54,8 +54,11 @@ Own checks and their state on the final block of run 05:
 | controller simulation with SS and FF delays | `make occ-sim` | pass |
 | insertion, skew and stage budgets per domain, mode and corner; SLVT share; utilization | `make clock-check` | fails on core_clk insertion (418 ps) and its tree budget |
 | floorplan and scan targets | `make ci-place` | pass |
+| gate-level stand-in: every bench run on both netlists | `make gatesim-standin` | pass on run 05's netlists (80 runs) |
+| hand-off read-back: LEF and models in a test top, each mode and corner | `make handoff-check` | fails on run 05's shift FF output hold (-16.5 ps), the block's own miss |
+| pin order against the hub order | `make pin-order-check` | pass |
 
-The sign-off command's gate-level check fails the capture run on both netlists because of its simulator build: Verilator's DFG optimisation leaves the core reset synchronizer's test bypass gate at a stale value when test_mode rises (run 05, section 5). The item is open with a reason that starts with 'tool:'. The same netlist, bench and plusargs passed when rebuilt by hand with -fno-dfg; the project's own stand-in script for that run is not in place yet. A trial of it, built from the kit's cell models, passed the capture run but failed the resets run (reuse_request_ready high during a core_clk reset at 30245.625 ns), which the command's own netlist build with -fno-dfg did not show; the cause is not found and stands as a listed weakness.
+The sign-off command's gate-level check fails the capture run on both netlists because of its simulator build: Verilator's DFG optimisation leaves the core reset synchronizer's test bypass gate at a stale value when test_mode rises (run 05, section 5). The item is open with a reason that starts with 'tool:'. The project's stand-in, `make gatesim-standin` (part of `make signoff`), builds every bench run on the synthesized and the final netlist from the Liberty cell functions with -fno-dfg and runs each from three random starts and from all ones; it passed all 80 runs on run 05's netlists. An earlier trial built from the kit's cell models failed the resets run because Verilator dropped the asynchronous reset branch of the kit's DFFASRHQNx1 model in the full netlist.
 
 Known weaknesses: three mutants of the sign-off draw survive because no specified use shows them at the ports (listed with the reason in the specification, section 10); one of them points at a term of vws_bin that is likely dead logic. The ECO stage (`flow/eco.tcl`) does not complete (run 05). Clock-path slew is not limited by the project's SDC, so no own slew script is needed; the sign-off command's own clock-slew check fails on 6 pins.
 
@@ -72,7 +75,8 @@ Known weaknesses: three mutants of the sign-off draw survive because no specifie
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | the project's own checks (floorplan and scan targets, netlist simulations) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface datasheet, clocking notes, review table |
+| `doc/` | specification, interface datasheet, integration datasheet, clocking notes, review table |
+| `handoff/` | committed LEF and timing models of the block (generated) |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -87,7 +91,10 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make unit` | unit tests of every unit |
 | `make -f tb/bench.mk bench` | the ten top-level bench runs |
 | `make -f flow/flow.mk gds` | synthesis to GDS, into `build/flow/` |
-| `make handoff` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC per mode |
+| `make handoff` | hand-off views: GDS, LEF, netlists, SPEF per corner, SDC per mode, Liberty per mode and corner |
+| `make handoff-check` | reads the hand-off views back in a test top and compares them with the block's own timing |
+| `make handoff-update` | copies the built LEF and models into `handoff/` |
+| `make pin-order`, `make port-registers`, `make unit-cells` | regenerate the datasheet tables from the final database and the synthesis |
 | `make signoff` | the flow to GDS and the hand-off views, the sign-off command and the own checks on the final block |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make -f model/model.mk cases` | regenerates the expected outputs of the reference cases |
