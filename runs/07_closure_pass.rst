@@ -99,6 +99,27 @@ following table, from the flow's stage reports with constraints/flow.sdc.
      - +10.4
      - 360.5
      - 93,397
+   * - detailed route, fill and extraction
+     - extracted
+     - +27.7
+     - +109.0
+     - -0.7 (1 endpoint, core_clk); -2.1 (12 endpoints, scan_clk)
+     - 356.0
+     - 93,397
+
+Detailed routing took 48 minutes on eight threads (peak 30 GB) and ended
+with no violations after the sixth iteration (31,262, 4,647, 3,316, 93, 2, 2,
+0). A first attempt kept the trunk's double width and spacing rule and stalled
+at about 150 Rect Only violations on those ten nets from the 15th iteration to
+the 34th, when it ran out of memory beside another job. The rule is now taken
+off before detailed routing.
+
+The first extraction of this run read core_clk insertion 293 ps and hold met.
+Its netlist held 42 nets that shared a name with an instance (the tree's tap
+padding buffers), which Icarus refused, and whose parasitics had not been
+annotated. Once the fill stage renamed those nets, extraction read 356.0 ps
+and the hold misses in the table, so the first figures were optimistic and
+are not used.
 
 The SLVT swap at global route took four rounds and swapped 1,227 cells (868
 paths under 60 ps in the first round), which brought the SLVT share from 2.5 %

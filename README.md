@@ -8,7 +8,7 @@ The picture shows the routed block of run 05 (north up): the fabric hub's ports 
 
 ## Status
 
-The block is **not signed off**. The last completed sign-off run (run 05) gave SIGNOFF FAIL, and the figures below come from it. Since then every open class has a fix at its cause in the RTL, synthesis, constraints or flow (runs/07_closure_pass.rst lists each with its report): the merge loop (registered room flag and head select), the rtl check (arrays mapped before synthesis's memory passes), DRC (the macro grid's via), shift-mode hold (budgets against scan_clk in the flow SDC), the clock structure (trunk, H-tree and clock gates split by place), an SLVT swap at global route, and the gate-level stand-in. Run 07 takes them from a clean checkout through `make signoff`; it reached +2.9 ps core_clk setup and 360.5 ps insertion at global route (estimated wires) and is being routed. Each open item stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**. The last completed sign-off run (run 05) gave SIGNOFF FAIL, and the figures below come from it. Since then every open class has a fix at its cause in the RTL, synthesis, constraints or flow (runs/07_closure_pass.rst lists each with its report): the merge loop (registered room flag and head select), the rtl check (arrays mapped before synthesis's memory passes), DRC (the macro grid's via), shift-mode hold (budgets against scan_clk in the flow SDC), the clock structure (trunk, H-tree and clock gates split by place), an SLVT swap at global route, and the gate-level stand-in. Run 07 takes them from a clean checkout through `make signoff`. It routed with no violations, and the flow's extracted timing reads core_clk setup +27.7 ps at SS, hold -0.7 ps (one endpoint) and -2.1 ps in shift (12 endpoints) at FF, and core_clk insertion 356 ps against 350; its sign-off run was in progress at this update. Each open item stands in `signoff/pending` with its figure and cause.
 
 **RTL:** frozen at commit b93e4a6 for run 05. Two merge changes followed, each called for by a timing report quoted in its commit (4e0136e, ae3603d); the bench, coverage and mutants were rerun on each.
 
