@@ -70,3 +70,21 @@ wires. The runs are listed in the following table.
      - 0
      - 0 in the router; 8,114 M4.W.3 in sign-off
      - 13,145 cells, 32,516 die
+   * - 06 wire estimate against extraction
+     - b93e4a6
+     - measurement on run 05's databases
+     - placed estimate 104.5 ps optimistic on the worst 100 paths (platform RC), 5.7 ps with the measured RC
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 07 closure pass
+     - ae3603d
+     - detailed route (in progress)
+     - +3.5 (placed), +0.4 (CTS), +2.9 (GRT, after the SLVT swap)
+     - 0 (GRT)
+     - +10.4 (FF, GRT)
+     - 0
+     - in progress
+     - 81,891 synthesized cells, 32,516 die
