@@ -176,19 +176,19 @@ yet.
      - pass
    * - L5
      - case analysis on the select flip-flops in each mode's SDC; sign-off timing on the routed block in func, shift and capture (run 05); controller simulation with SS and FF delays on the routed netlist (make occ-sim, run 05)
-     - constraints, exceptions and the controller simulation pass (two pulses per trigger, narrowest phase 48.8 %); slack open (setup -120.7 ps at SS in func and capture)
+     - constraints, exceptions and the controller simulation pass (run 07); setup met in every mode at SS (run 05 missed by 120.7 ps); hold open by at most 1.5 ps at FF on three endpoints (run 07)
    * - B2
-     - placed timing at SS (runs 02 and 05) and sign-off timing on the routed block (run 05)
-     - placed +0.4 ps; after routing the merge loop misses by 120.7 ps at SS (375 endpoints): open
+     - placed timing at SS (runs 02, 05 and 07) and sign-off timing on the routed block (runs 05 and 07)
+     - run 05 missed by 120.7 ps on the merge loop; with the registered room flag and head select and an SLVT swap at global route, run 07 meets setup in every mode at SS (flow's extracted figure +27.7 ps): pass
    * - B4
-     - floorplan check on the placed database (make ci-place); global and detailed routing (run 05)
-     - pass: no global route overflow, detailed route clean
+     - floorplan check on the placed database (make ci-place); global and detailed routing (runs 05 and 07)
+     - pass: no global route overflow, detailed route clean (runs 05 and 07)
    * - B5
      - cell count per unit at the first synthesis (run 01) and at six bins (make unit-cells, specification section 1.2)
-     - done; the planned size is the measured 82,279 cells at six bins (first estimate 50,000), within the ceiling of 100,000
+     - done; the planned size is the measured figure at six bins, 81,891 cells in run 07 (82,279 in run 05; first estimate 50,000), within the ceiling of 100,000
    * - B1
-     - own clock check on the routed block, per domain, mode and corner (make clock-check, run 05)
-     - dev_clk 277 ps at SS in func (288 ps in shift) against 350: pass; core_clk 418 ps: open
+     - own clock check on the routed block, per domain, mode and corner (make clock-check, runs 05 and 07)
+     - dev_clk 261 ps at SS against 350: pass; core_clk 356 ps in capture and 355 ps in func at SS (run 07, from 418 ps in run 05): open by 6 ps
    * - S4, S6
      - bench runs test=resets (watermark held as a level across core_clk resets) and test=sequential at the completion bound
      - pass (bench at commit 5b21d53)
