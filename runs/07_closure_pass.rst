@@ -142,3 +142,62 @@ worst groups::
 The picked-register paths of run 05 had left the list, so the first change
 worked, but the order matrix was next. The head select and the SLVT swap
 followed from this report, and the trial was not routed.
+
+4 Sign-off and own checks
+=========================
+
+The sign-off command ran on the final database with ``--record`` (figures in
+runs/signoff.csv). Its verdict was SIGNOFF FAIL with 21 checks passing. The
+checks that did not pass are listed in the following table beside run 05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Run 05
+     - Run 07
+   * - slack
+     - setup -120.7 ps at SS (375 endpoints), hold -22.6 ps at FF in shift
+     - setup met in every mode (+27.7 ps); hold -0.66 ps (1 endpoint, func and capture) and -1.5 ps (2 endpoints, shift) at FF
+   * - electrical
+     - 2 merge pins at 337 ps slew at SS
+     - 40 pins at SS (merge/picked_address[29] D, 402.5 ps), 36 at TT and 64 at FF (clock-gate test enables in the in-flight table, 348 ps at TT)
+   * - clocks
+     - clock slew 71.1 ps at TT on 6 pins
+     - passes (34.1 ps at TT); failed only on its open row
+   * - drc
+     - 8,114 M4.W.3 markers
+     - passes; failed only on its open row
+   * - rtl
+     - 1,293 registers paired wrongly
+     - passes; failed only on its open row
+   * - gatesim
+     - capture run fails (tool row)
+     - unchanged (tool row); the stand-in passes
+   * - rebuilt
+     - not configured
+     - the committed models were still run 05's; equal to run 07's views since 1977ba5
+
+The own checks on the final database gave the following results: four-state
+run, scan shift (11 chains), controller simulation, gate-level stand-in (80
+runs) and hand-off read-back (8,480 checks, models within 0.5 ps of the
+block) passed. The clock check failed on core_clk insertion (356 ps in
+capture, 355 ps in func and 350 ps in shift at SS, against 350) and on the
+tree stage (238 ps against 160, the H-tree counted in the tree). Skew was
+54.5 ps on core_clk and 30.7 ps on dev_clk.
+
+The sign-off run with ``--release`` was run afterwards on the same database
+and checkout; its verdict is given in the release notes.
+
+5 Open and not checked
+======================
+
+The hold misses and the slew misses would be repaired on extracted
+parasitics by the ECO stage, which does not complete yet, so no repair ran
+after routing. The test-enable nets of the split clock gates met the slew
+limit after the tree on estimated wires and exceeded it after routing. The
+core_clk insertion is 6 ps over its limit after extraction, where the
+estimate after the tree read 348 ps and global route 360.5 ps. The wire RC
+measured in run 06 was not used by this run. The trial of the first merge
+change was not routed.

@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something has a record beside this table. The file
 signoff.csv beside it is written by ``signoff run --record`` and holds the
-figures of the last recorded sign-off run (run 05). Timing is
+figures of the last recorded sign-off run (run 07). Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Figures before the clock tree use ideal clocks and estimated
 wires. The runs are listed in the following table.
@@ -81,10 +81,10 @@ wires. The runs are listed in the following table.
      - not applicable
    * - 07 closure pass
      - ae3603d
-     - detailed route (in progress)
-     - +3.5 (placed), +0.4 (CTS), +2.9 (GRT, after the SLVT swap)
-     - 0 (GRT)
-     - +10.4 (FF, GRT)
+     - GDS and full sign-off
+     - +3.5 (placed), +0.4 (CTS), +2.9 (GRT, after the SLVT swap), +27.7 (routed, extracted)
+     - 0 (routed)
+     - -1.5 (FF, shift); -0.66 (FF, func)
      - 0
-     - in progress
+     - 0 in the router; sign-off drc passes
      - 81,891 synthesized cells, 32,516 die

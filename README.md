@@ -2,47 +2,49 @@
 
 Sandpiper-VWS is the victim write-back ordering scheduler of a database storage offload controller. It takes dirty page victims from the eviction engine on a 128-bit stream, holds each one until the log writer reports its page LSN durable, and hands the pages to the device interface in address order, merged into extents of up to 32 contiguous pages. A 64-entry in-flight table holds each frame until the device completes its page and answers the controller's frame reuse checks. The block is written in SystemVerilog and implemented flat in ASAP7 at 800 MHz (core_clk) and 1 GHz (dev_clk), with an on-chip clock controller in each clock path and three modes (func, shift, capture).
 
-![Final block, run 05](runs/final_run05.png)
+![Final block, run 07](runs/final_run07.png)
 
-The picture shows the routed block of run 05 (north up): the fabric hub's ports along the north edge, clock and test ports at the north end of the west edge, six run buffers in the south-west, the two store banks in the middle of the south half and the extent FIFO column at the east edge.
+The picture shows the routed block of run 07 (north up): the fabric hub's ports along the north edge, clock and test ports at the north end of the west edge, six run buffers in the south-west, the two store banks in the middle of the south half and the extent FIFO column at the east edge.
 
-## Status
+## Targets
 
-The block is **not signed off**. The last completed sign-off run (run 05) gave SIGNOFF FAIL, and the figures below come from it. Since then every open class has a fix at its cause in the RTL, synthesis, constraints or flow (runs/07_closure_pass.rst lists each with its report): the merge loop (registered room flag and head select), the rtl check (arrays mapped before synthesis's memory passes), DRC (the macro grid's via), shift-mode hold (budgets against scan_clk in the flow SDC), the clock structure (trunk, H-tree and clock gates split by place), an SLVT swap at global route, and the gate-level stand-in. Run 07 takes them from a clean checkout through `make signoff`. It routed with no violations, and the flow's extracted timing reads core_clk setup +27.7 ps at SS, hold -0.7 ps (one endpoint) and -2.1 ps in shift (12 endpoints) at FF, and core_clk insertion 356 ps against 350; its sign-off run was in progress at this update. Each open item stands in `signoff/pending` with its figure and cause.
+The figures below come from run 07, a clean checkout of commit 25e30e6 taken through `make signoff` (RTL of commit ae3603d). Sign-off figures are those of the sign-off command, the others of the project's own checks.
 
-**RTL:** frozen at commit b93e4a6 for run 05. Two merge changes followed, each called for by a timing report quoted in its commit (4e0136e, ae3603d); the bench, coverage and mutants were rerun on each.
-
-The figures below come from run 05, made with the RTL of commit b93e4a6 and the flow and checks of commit aaecf3a. Flat timing across a hierarchy does not apply, because the block is a single flat level.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (run 07) | State |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty, func and capture | slack at least 0 | core_clk -120.7 ps (375 endpoints, merge loop); dev_clk +89.3 ps: missed | 05 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | -1.8 ps at FF in func and capture (9 endpoints); -19.0 ps hold and -22.6 ps output hold at FF in shift: missed | 05 |
-| Placed timing, func, SS | within 5 % of the period | core_clk +0.4 ps, dev_clk +91.2 ps (ideal clocks, estimated wires) | 05 |
-| Clock skew per domain, every mode | at most 80 ps | core_clk 68.2 ps, dev_clk 49.9 ps at SS (own clock check, extracted) | 05 |
-| Insertion delay with the controller | at most 350 ps | core_clk 418 ps (shift 433 ps), dev_clk 277 ps (shift 288 ps) at SS: core_clk missed | 05 |
-| Controller pulses | two per trigger, phases at least 45 % | two per trigger at SS and FF, narrowest phase 48.8 % | 05 |
-| Global route overflow | none | 0 on every layer | 05 |
-| Detailed route | clean | 0 violations, 0 antenna violations | 05 |
-| DRC | no class beyond a stock block's | 8,114 M4.W.3 markers at SRAM supply vias: missed | 05 |
-| Static IR drop | 3 % per rail | 0.55 % VDD, 0.79 % VSS (supplies ideal at the M6 pins) | 05 |
-| SLVT share | at most 32 % of cells | 3.8 % (3,625 of 95,791) | 05 |
-| Size | ceiling 100,000 cells; planned size 82,279 at six bins (specification, section 1.2) | 82,279 synthesized cells at six bins | 05 |
-| SRAMs | two store banks, one run buffer a bin, two FIFO register files | 10 at six bins (12 at eight) | 05 |
-| Outline | about 1.6:1, long side north | die 226.80 x 143.37 um (32,516 um2), core 222.48 x 139.05 um, 1.600 | 05 |
-| Utilization | 53 % at the floorplan | 53 % at the floorplan, 60.5 % routed (fill excluded) | 05 |
-| Power | | 58.0 mW (workload activity, typical SRAM views: estimate) | 05 |
-| Sustained output | at most 2.0 core cycles per page | 1.672 (workload run) | bench, 5b21d53 |
-| Sequential stream at the completion bound | at most 2.0 | 1.978 | bench, 5b21d53 |
-| Reuse answer | within 4 core cycles | 3 cycles, every answer checked by the bench | bench, 5b21d53 |
-| Coverage | 90 % of lines and branches | 99.7 % of lines, 99.1 % of branches | 05 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 05 |
+| Setup at SS, 5 % OCV, 3 % uncertainty, every mode | slack at least 0 | +27.7 ps worst (core_clk) | met |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | -0.66 ps at FF on one endpoint (func, capture), -1.5 ps on two (shift) | missed |
+| Slew on data pins | at most 320 ps | 402.5 ps at SS on merge/picked_address[29]; 348 ps at TT on clock-gate test enables (40 to 64 pins) | missed |
+| Clock slew at TT | at most 60 ps | 34.1 ps | met |
+| Clock skew per domain, every mode | at most 80 ps | core_clk 54.5 ps, dev_clk 30.7 ps at SS | met |
+| Insertion delay with the controller | at most 350 ps | core_clk 356 ps (capture), 355 ps (func), 350 ps (shift); dev_clk 261 ps at SS | core_clk missed by 6 ps |
+| Controller pulses | two per trigger, phases at least 45 % | two per trigger at SS and FF, narrowest phase 48.8 % | met |
+| Global route overflow | none | 0 | met |
+| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations; DRC passes | met |
+| Static IR drop | 3 % per rail | 0.74 % VDD, 1.09 % VSS | met |
+| SLVT share | at most 32 % of cells | 3.8 % (3,523 of 93,397) | met |
+| Size | ceiling 100,000 cells; planned size as measured (specification, section 1.2) | 81,891 synthesized cells at six bins, 10 SRAMs | met |
+| Outline | at most 32,520 um2, about 1.6:1 | die 226.80 x 143.37 um (32,516 um2) | met |
+| Utilization | | 52.9 % at the floorplan, 60.1 % routed (fill excluded) | |
+| Power | | 59.1 mW at TT on the workload (typical SRAM views: estimate) | |
+| Sustained output | at most 2.0 core cycles per page | 1.672 (workload), 1.978 (sequential) | met |
+| Reuse answer | within 4 core cycles | 3 cycles, every answer checked by the bench | met |
+| Coverage | 90 % of lines and branches | 99.7 % of lines, 99.1 % of branches | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | met |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the project's own models, so they are estimates.
 
-The first size estimate of about 50,000 cells under-counted the flip-flops and the ordering logic of the bins and the merge. The specification (section 1.2) now gives the measured figure with its per-unit table, written by `make unit-cells` from the synthesis statistics.
+## Status
 
-Own checks and their state on the final block of run 05:
+The block is **not signed off**. The sign-off run of run 07 gave SIGNOFF FAIL, with 21 checks passing. Three checks failed only because their open rows no longer failed (rtl, drc, clocks; the rows have left `signoff/pending`), and the hand-off models committed then were run 05's (since replaced, and the `rebuilt` check passes on them). What stays open, each item in `signoff/pending` with its figure and cause:
+
+- hold at FF, by at most 1.5 ps on three endpoints, and slew on 40 to 64 pins. Both wait for a repair on extracted parasitics, since the ECO stage (`flow/eco.tcl`) does not complete yet and is outside the main chain.
+- core_clk insertion delay, 356 ps against 350 (own clock check).
+- gatesim, a row whose reason starts with 'tool:'. The command's Verilator build with its DFG optimisation holds the core reset synchronizer's test bypass at a stale value when test_mode rises, so its capture run fails on both netlists. The project's stand-in, `make gatesim-standin` (part of `make signoff`), builds every bench run on the synthesized and the final netlist from the Liberty cell functions with -fno-dfg and runs each from three random starts and from all ones. It passed all 80 runs on run 07's netlists.
+
+The run record (runs/07_closure_pass.rst) gives each change since run 05 with the report that called for it. The RTL was frozen at commit b93e4a6 for run 05, and two merge changes followed, each called for by a timing report quoted in its commit (4e0136e, ae3603d), with the bench, coverage and mutants rerun on each.
+
+Own checks and their state on the final block of run 07:
 
 | Check | Command | State |
 |---|---|---|
@@ -52,15 +54,13 @@ Own checks and their state on the final block of run 05:
 | four-state reset run, RTL and final netlist | `make xcheck`, `make xcheck NETLIST=build/flow/db/6_final.v` | pass; scan outputs, undefined outside shift mode, are counted but not judged |
 | scan shift through every chain | `make scan-shift SCAN_DB=build/flow/db/6_final.odb` | pass (11 chains) |
 | controller simulation with SS and FF delays | `make occ-sim` | pass |
-| insertion, skew and stage budgets per domain, mode and corner; SLVT share; utilization | `make clock-check` | fails on core_clk insertion (418 ps) and its tree budget |
-| floorplan and scan targets | `make ci-place` | pass |
-| gate-level stand-in: every bench run on both netlists | `make gatesim-standin` | pass on run 05's netlists (80 runs) |
-| hand-off read-back: LEF and models in a test top, each mode and corner | `make handoff-check` | fails on run 05's shift FF output hold (-16.5 ps), the block's own miss |
+| insertion, skew and stage budgets per domain, mode and corner; SLVT share; utilization | `make clock-check` | fails on core_clk insertion (356 ps) and the tree stage (238 ps against 160, the H-tree counted in the tree) |
+| gate-level stand-in: every bench run on both netlists | `make gatesim-standin` | pass (80 runs) |
+| hand-off read-back: LEF and models in a test top, each mode and corner | `make handoff-check` | pass (models and block within 0.5 ps on 8,480 checks) |
 | pin order against the hub order | `make pin-order-check` | pass |
+| floorplan and scan targets | `make ci-place` | pass |
 
-The sign-off command's gate-level check fails the capture run on both netlists because of its simulator build: Verilator's DFG optimisation leaves the core reset synchronizer's test bypass gate at a stale value when test_mode rises (run 05, section 5). The item is open with a reason that starts with 'tool:'. The project's stand-in, `make gatesim-standin` (part of `make signoff`), builds every bench run on the synthesized and the final netlist from the Liberty cell functions with -fno-dfg and runs each from three random starts and from all ones; it passed all 80 runs on run 05's netlists. An earlier trial built from the kit's cell models failed the resets run because Verilator dropped the asynchronous reset branch of the kit's DFFASRHQNx1 model in the full netlist.
-
-Known weaknesses: three mutants of the sign-off draw survive because no specified use shows them at the ports (listed with the reason in the specification, section 10); one of them points at a term of vws_bin that is likely dead logic. The ECO stage (`flow/eco.tcl`) does not complete (run 05). Clock-path slew is not limited by the project's SDC, so no own slew script is needed; the sign-off command's own clock-slew check fails on 6 pins.
+Known weaknesses: three mutants of the sign-off draw survive because no specified use shows them at the ports (listed with the reason in the specification, section 10); one of them points at a term of vws_bin that is likely dead logic. The flow's wire estimate is about 100 ps optimistic on the merge's paths (run 06); fitted settings exist (`flow/wire_rc.tcl`) but no stage uses them yet. The trunk's double-width rule is taken off before detailed routing, so the trunk is routed at the default width. The SDC budgets of the hand-off are written against a reference register rather than as bare numbers (doc/integration.rst, section 1).
 
 ## Layout of the repository
 
