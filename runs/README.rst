@@ -88,3 +88,12 @@ wires. The runs are listed in the following table.
      - 0
      - 0 in the router; sign-off drc passes
      - 81,891 synthesized cells, 32,516 die
+   * - 08 release run of version 1.0
+     - ae3603d
+     - sign-off with the release bars on run 07's database
+     - +27.7 (routed, extracted)
+     - 0
+     - -1.5 (FF, shift)
+     - 0
+     - passes
+     - as run 07

@@ -42,6 +42,8 @@ The block is **not signed off**. The sign-off run of run 07 gave SIGNOFF FAIL, w
 - core_clk insertion delay, 356 ps against 350 (own clock check).
 - gatesim, a row whose reason starts with 'tool:'. The command's Verilator build with its DFG optimisation holds the core reset synchronizer's test bypass at a stale value when test_mode rises, so its capture run fails on both netlists. The project's stand-in, `make gatesim-standin` (part of `make signoff`), builds every bench run on the synthesized and the final netlist from the Liberty cell functions with -fno-dfg and runs each from three random starts and from all ones. It passed all 80 runs on run 07's netlists.
 
+The release run of version 1.0 (`signoff run signoff/sandpiper_vws.toml --release` on the same database, runs/08_release.rst) gave SIGNOFF FAIL with 26 checks passing; it failed on gatesim, slack and electrical, the open items above. doc/release_notes.rst lists what is closed and open in version 1.0.
+
 The run record (runs/07_closure_pass.rst) gives each change since run 05 with the report that called for it. The RTL was frozen at commit b93e4a6 for run 05, and two merge changes followed, each called for by a timing report quoted in its commit (4e0136e, ae3603d), with the bench, coverage and mutants rerun on each.
 
 Own checks and their state on the final block of run 07:
