@@ -215,8 +215,60 @@ foreach gate $gates {
 }
 puts "Clock gates split by location: [llength $gates] gates, $parts_added parts added"
 
-# The parts stretch each gate's enable and test enable nets over the area
-# of its registers, so those nets are repaired for slew before the tree.
+# The parts stretch each gate's test enable net over the area of its
+# registers, up to a hundred gates on one net. On such nets extraction read
+# up to 2.2 times the slew of the placement estimate, more than a slew margin
+# would cover, while nets of a few dozen buffers read within 20 %. Each net
+# is therefore split by location into groups of at most 16 gates within
+# 20 um, each behind a BUFx4 at its centre, and those buffers again into
+# groups of at most 8 within 60 um.
+proc buffer_groups { net pins max_count max_span name } {
+  global block enable_buffer
+  set points [lmap iterm $pins { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  set groups [split_by_location $points $max_count $max_span]
+  if { [llength $groups] < 2 } {
+    return $pins
+  }
+  set inputs {}
+  for { set index 0 } { $index < [llength $groups] } { incr index } {
+    set group [lindex $groups $index]
+    lassign [centre_of $group] x y
+    set buffer [odb::dbInst_create $block $enable_buffer ${name}_${index}_buffer]
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach point $group {
+      [lindex $point 0] connect $group_net
+    }
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+set enable_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set enable_nets [dict create]
+foreach gate $gates {
+  set net [[$gate findITerm SE] getNet]
+  set driver [driver_of $net]
+  if { $driver == {} || ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+    dict set enable_nets [$net getName] $net
+  }
+}
+set buffers_before [llength [$block getInsts]]
+dict for { net_name net } $enable_nets {
+  set pins [lmap iterm [loads_of $net] {
+    expr { [[$iterm getMTerm] getName] == "SE" && [string match ICG* [[[$iterm getInst] getMaster] getName]] \
+      ? $iterm : [continue] }
+  }]
+  set leaf_inputs [buffer_groups $net $pins 16 [um 20] ${net_name}_group]
+  buffer_groups $net $leaf_inputs 8 [um 60] ${net_name}_area
+}
+puts "Test enable nets split by location: [dict size $enable_nets] nets,\
+  [expr { [llength [$block getInsts]] - $buffers_before }] buffers"
+
+# The new groups and the enable nets are repaired for slew before the tree
 estimate_parasitics -placement
 repair_design
 
@@ -312,7 +364,7 @@ foreach { sign_x sign_y } { -1 -1  1 -1  -1 1  1 1 } {
     set index [llength $taps]
     set register_net [add_buffer core_clock_tap_$index $tap_buffer $tap_x $tap_y $branch_net]
     set gate_net [add_buffer core_clock_gate_tap_$index $tap_buffer $tap_x $tap_y $branch_net]
-    lappend taps [list $register_net $gate_net $tap_x $tap_y]
+    lappend taps [list $register_net $gate_net $tap_x $tap_y $branch_net]
   }
   incr branch
 }
@@ -333,9 +385,49 @@ foreach iterm $core_sinks {
   $iterm connect [expr { [string match ICG* [[[$iterm getInst] getMaster] getName]] ? $gate_net : $register_net }]
 }
 
+# The builder clusters the sinks of a large net behind leaf buffers of its
+# own (seen from about 200 sinks up), which puts the registers of a crowded
+# gate tap one buffer level deeper than those of the other gate taps. A gate
+# tap with more than 150 gates (the merge's run entries) is split by
+# location, and each share gets its own tap. The shares hang on a second
+# branch buffer beside the first, fed from the same H-tree root, since three
+# more taps on the branch would slow every other tap of its quarter.
+set tap_gates 150
+foreach tap $taps {
+  lassign $tap register_net gate_net tap_x tap_y branch_net
+  set points {}
+  foreach iterm [loads_of $gate_net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  if { [llength $points] <= $tap_gates } {
+    continue
+  }
+  set branch_driver [[driver_of $branch_net] getInst]
+  lassign [$branch_driver getLocation] x y
+  set gate_branch_net [add_buffer [$branch_driver getName]_gates $trunk_buffer $x $y \
+    [[$branch_driver findITerm A] getNet]]
+  lappend trunk_nets $gate_branch_net
+  lappend branch_nets $gate_branch_net
+  [[[driver_of $gate_net] getInst] findITerm A] connect $gate_branch_net
+  set shares [split_by_location $points $tap_gates [um 1000]]
+  for { set index 1 } { $index < [llength $shares] } { incr index } {
+    lassign [centre_of [lindex $shares $index]] x y
+    set share_net [add_buffer [$gate_net getName]_$index $tap_buffer $x $y $gate_branch_net]
+    foreach point [lindex $shares $index] {
+      [lindex $point 0] connect $share_net
+    }
+    lappend taps [list {} $share_net $x $y $gate_branch_net]
+  }
+  puts "Gate tap [$gate_net getName] split into [llength $shares] taps of up to $tap_gates gates"
+}
+
 set tap_nets {}
 foreach tap $taps {
   foreach net [lrange $tap 0 1] {
+    if { $net == {} } {
+      continue
+    }
     if { [llength [loads_of $net]] == 0 } {
       odb::dbInst_destroy [[driver_of $net] getInst]
       odb::dbNet_destroy $net
@@ -486,7 +578,9 @@ detailed_placement
 # The builder gives a tap with few sinks a shallower tree than one with a
 # thousand, so the registers of small taps are early. Each root buffer of
 # the builder on a branch gets a chain of BUFx4 ahead of it, one for every
-# 20 ps by which its latest register is early on the domain's latest.
+# 25 ps by which its latest register is early on the domain's latest. A
+# BUFx4 in such a chain takes 22 to 31 ps at SS, so a smaller step would
+# push a padded tap past the latest register.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals [dict get [clock_arrivals slow] core_clk]
@@ -509,7 +603,7 @@ proc registers_below { net } {
 }
 
 set delay_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
-set buffer_delay 20.0
+set buffer_delay 25.0
 set tolerance    10.0
 set groups {}
 foreach branch_net $branch_nets {

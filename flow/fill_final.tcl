@@ -4,25 +4,8 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_setup.tcl
-set previous_stage 5_2_detailed_route
+set previous_stage 5_3_eco
 source $::env(FLOW_DIR)/load_built.tcl
-
-# ----------------------------------------------------------------------------
-# Names
-# ----------------------------------------------------------------------------
-
-# The clock tree's own buffers and their output nets share names (the tap
-# padding buffers, clkbuf_0_core_clock_tap_1_delay_0 and the like), which
-# Verilog forbids in one module. Those nets are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] != "NULL" } {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "Nets renamed apart from instances: $renamed"
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -134,7 +134,6 @@ cts: $(FLOW_DB)/4_1_cts.odb
 
 route: $(FLOW_DB)/5_2_detailed_route.odb
 
-# Outside the main chain until it completes (run 05)
 eco: $(FLOW_DB)/5_3_eco.odb
 
 # ----------------------------------------------------------------------------
@@ -143,9 +142,9 @@ eco: $(FLOW_DB)/5_3_eco.odb
 
 FLOW_FINAL_VIEWS = $(FLOW_DB)/6_final.odb $(FLOW_DB)/6_final.def $(FLOW_DB)/6_final.v
 
-$(FLOW_STAMPS)/6_1_fill_final.sha: flow-force | $(FLOW_DB)/5_2_detailed_route.odb
+$(FLOW_STAMPS)/6_1_fill_final.sha: flow-force | $(FLOW_DB)/5_3_eco.odb
 	$(call flow_content_stamp,flow/fill_final.tcl $(FLOW_COMMON_INPUTS) $(FLOW_CLOCK_INPUTS) \
-	  $(FLOW_DB)/5_2_detailed_route.odb)
+	  $(FLOW_DB)/5_3_eco.odb)
 
 # The picture needs Qt, which runs without a display only off screen
 $(FLOW_FINAL_VIEWS) &: $(FLOW_STAMPS)/6_1_fill_final.sha
