@@ -22,12 +22,13 @@ foreach net [$block getNets] {
 }
 puts "Nets renamed apart from instances: $renamed"
 
-# New and changed nets have no parasitics until they are routed, so the
-# margins keep some room for their wires
-set eco_slew_margin  15
-set eco_cap_margin   15
+# New and changed nets have no parasitics until they are routed, and the
+# whole block is routed again after the repair, so the margins keep room
+# for both
+set eco_slew_margin  20
+set eco_cap_margin   20
 set eco_setup_margin 5
-set eco_hold_margin  4
+set eco_hold_margin  6
 
 # ----------------------------------------------------------------------------
 # Procedures

@@ -97,3 +97,12 @@ wires. The runs are listed in the following table.
      - 0
      - passes
      - as run 07
+   * - 09 ECO, clock tree and wire RC trials
+     - ae3603d
+     - trials on run 07's databases, none routed to the end
+     - +0.2 (tree stage, new tree); +27.7 before and after the ECO repair (run 07, extracted)
+     - 0
+     - +4.1 after the ECO repair, before routing (run 07, extracted)
+     - not applicable
+     - not applicable
+     - not applicable
