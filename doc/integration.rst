@@ -73,7 +73,7 @@ describe the controllers.
 
 The measured insertion delay and skew are listed in the following table, for
 balancing at the hub. They come from the project's clock check on the
-extracted final block of run 07.
+extracted final block of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -87,39 +87,39 @@ extracted final block of run 07.
    * - func
      - core_clk
      - core
-     - 355
-     - 240
-     - 55
+     - 363
+     - 260
+     - 67
    * - func
      - dev_clk
      - dev
-     - 260
-     - 182
-     - 31
+     - 261
+     - 181
+     - 30
    * - capture
      - core_clk
      - core
-     - 356
-     - 241
-     - 55
+     - 364
+     - 261
+     - 67
    * - capture
      - dev_clk
      - dev
-     - 261
-     - 182
-     - 31
+     - 262
+     - 181
+     - 30
    * - shift
      - scan_clk
      - core
-     - 350
-     - 237
-     - 55
+     - 358
+     - 257
+     - 67
    * - shift
      - scan_clk
      - dev
-     - 253
+     - 254
      - 177
-     - 31
+     - 30
 
 The timing models carry the same latency on their clock pins. The hub
 balances each clock to the mean arrival at the block's registers, which is
@@ -199,8 +199,8 @@ inside the block at SS in func mode are listed in the following table.
 ==================
 
 VDD (0.7 V) and VSS enter on M6 straps across the block. The power at the
-workload activity is 59.1 mW at TT (run 07, typical SRAM views, an estimate).
-The static IR drop inside the block is 0.74 % of VDD and 1.09 % on VSS with
+workload activity is 59.1 mW at TT (run 10, typical SRAM views, an estimate).
+The static IR drop inside the block is 0.74 % of VDD and 1.10 % on VSS with
 the supplies ideal at the M6 pins, which is the share that the block takes
 of the chip's drop budget.
 
@@ -211,9 +211,9 @@ The block is not signed off. The open items, each with its best figure and
 cause, are listed in the README and in signoff/pending. The items that an
 integrator must allow for are:
 
-* hold inside the block misses by up to 1.5 ps at FF on three endpoints, and
-  some data and test-enable pins exceed the 320 ps slew limit.
-* core_clk insertion is 356 ps at SS, 6 ps over the block's limit.
+* hold inside the block misses by up to 7.8 ps at FF on 24 scan-input
+  endpoints, which matters in shift mode.
+* core_clk insertion is 364 ps at SS, 14 ps over the block's limit.
 
 * the figures that involve the SRAMs rest on typical-only timing views, with
   a 10 % derate, and are estimates.
