@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make test` | the CI run: unit tests, the sign-off function checks on the RTL (bench, coverage, mutants), the flow through global placement with its floorplan check, and the early sign-off run |
 | `make unit` | unit tests of every unit |
 | `make -f tb/bench.mk bench` | the ten top-level bench runs |
-| `make -f flow/flow.mk gds` | synthesis to GDS, into `build/flow/` |
+| `make -f flow/flow.mk gds` | synthesis to GDS, with the ECO stage on the routed block, into `build/flow/` |
 | `make handoff` | hand-off views: GDS, LEF, netlists, SPEF per corner, SDC per mode, Liberty per mode and corner |
 | `make handoff-check` | reads the hand-off views back in a test top and compares them with the block's own timing |
 | `make handoff-update` | copies the built LEF and models into `handoff/` |
