@@ -148,14 +148,50 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $changed] cells new or changed, [dict size $rerouted] nets changed"
 
-# The block is routed again from new guides. Routing only the changed nets
-# around the wires of the others was tried on run 07 (79 cells, 152 nets):
-# the router left 250 violations against the wires it could not move after
-# 37 passes, or stopped on a pin without access point (DRT-1231). A full
-# route of this placement is the detailed route stage's own, which ended
-# clean.
+# Every wire is routed again, on the guides of the global route stage for
+# the nets that the repair left alone and on new guides for the changed
+# nets. Routing only the changed nets around the wires of the others was
+# tried on run 07 (79 cells, 152 nets): the router left 250 violations
+# against the wires it could not move after 37 passes, or stopped on a pin
+# without access point (DRT-1231). Keeping the clock nets' wires without
+# guides stopped the router with broken clock nets at its first pass
+# (DRT-0206, run 11 trial). Routing every net again from new guides (run 10)
+# ended clean but moved the clock arrivals: core_clk insertion rose from
+# 349.8 ps on the detailed route to 363.7 ps, and hold at FF fell from +6 ps
+# on the repair's parasitics to -7.8 ps.
+proc saved_guides { net } {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc restore_guides { net guides } {
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $to_term
+  }
+}
+
 set route_violations 0
+set kept_guides 0
 if { [dict size $rerouted] > 0 } {
+  set old_guides [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && ![dict exists $rerouted [$net getName]] } {
+      set guides [saved_guides $net]
+      if { [llength $guides] > 0 } {
+        dict set old_guides [$net getName] $guides
+      }
+    }
+  }
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -164,7 +200,12 @@ if { [dict size $rerouted] > 0 } {
   }
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   pin_access
-  global_route -congestion_report_file $reports_dir/5_3_congestion.rpt
+  global_route -congestion_report_file $reports_dir/5_3_congestion.rpt -verbose
+  dict for { name guides } $old_guides {
+    restore_guides [$block findNet $name] $guides
+    incr kept_guides
+  }
+  puts "ECO: [dict size $rerouted] nets on new guides, $kept_guides on the global route stage's guides"
   detailed_route \
     -output_drc $reports_dir/5_3_route_drc.rpt \
     -drc_report_iter_step 5 \
@@ -212,6 +253,7 @@ lappend lines [format "Cells added          %7d  %s" $added [join [lmap {m n} $a
 lappend lines [format "Cells removed        %7d" $removed]
 lappend lines [format "Cells moved only     %7d" $moved]
 lappend lines [format "Nets changed         %7d" [dict size $rerouted]]
+lappend lines [format "Nets on old guides   %7d" $kept_guides]
 lappend lines [format "Route violations     %7d" $route_violations]
 lappend lines [format "Repair time          %7d s" $repair_seconds]
 lappend lines [format "Stage time           %7d s" [expr { [clock seconds] - $stage_start }]]
