@@ -24,11 +24,13 @@ puts "Nets renamed apart from instances: $renamed"
 
 # New and changed nets have no parasitics until they are routed, and the
 # whole block is routed again after the repair, so the margins keep room
-# for both
+# for both. Every wire routed again on kept guides moved slack by up to
+# 7 ps on another asap7 block; the hold margin keeps that and 3 ps more for
+# the new nets' wires.
 set eco_slew_margin  20
 set eco_cap_margin   20
 set eco_setup_margin 5
-set eco_hold_margin  6
+set eco_hold_margin  10
 
 # ----------------------------------------------------------------------------
 # Procedures
