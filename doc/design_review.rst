@@ -176,19 +176,19 @@ yet.
      - pass
    * - L5
      - case analysis on the select flip-flops in each mode's SDC; sign-off timing on the routed block in func, shift and capture (run 05); controller simulation with SS and FF delays on the routed netlist (make occ-sim, run 05)
-     - constraints, exceptions and the controller simulation pass (runs 07 and 10); setup met in every mode at SS (run 05 missed by 120.7 ps); hold open, by at most 1.5 ps at FF on three endpoints in run 07 and by 7.8 ps on 24 scan-input endpoints in run 10 after the ECO stage's full reroute
+     - constraints, exceptions and the controller simulation pass (runs 07, 10 and 11); sign-off slack passes in func, shift and capture in run 11: setup +7.0 ps at SS, hold +8.3 ps at FF (run 05 missed setup by 120.7 ps; run 10 missed hold by 7.8 ps after its ECO stage routed the clock nets again)
    * - B2
-     - placed timing at SS (runs 02, 05, 07 and 10) and sign-off timing on the routed block (runs 05, 07 and 10)
-     - run 05 missed by 120.7 ps on the merge loop; with the registered room flag and head select and an SLVT swap at global route, run 07 meets setup in every mode at SS (flow's extracted figure +27.7 ps): pass
+     - placed timing at SS (runs 02, 05, 07, 10 and 11) and sign-off timing on the routed block (runs 05, 07, 10 and 11)
+     - run 05 missed by 120.7 ps on the merge loop; with the registered room flag and head select and an SLVT swap at global route, runs 07 to 11 meet setup in every mode at SS (sign-off +7.0 ps in run 11): pass
    * - B4
-     - floorplan check on the placed database (make ci-place); global and detailed routing (runs 05 and 07)
-     - pass: no global route overflow, detailed route clean (runs 05 and 07)
+     - floorplan check on the placed database (make ci-place); global and detailed routing (runs 05, 07, 10 and 11)
+     - pass: no global route overflow, detailed route clean (runs 05, 07, 10 and 11)
    * - B5
      - cell count per unit at the first synthesis (run 01) and at six bins (make unit-cells, specification section 1.2)
      - done; the planned size is the measured figure at six bins, 81,891 cells in run 07 (82,279 in run 05; first estimate 50,000), within the ceiling of 100,000
    * - B1
-     - own clock check on the routed block, per domain, mode and corner (make clock-check, runs 05, 07 and 10)
-     - dev_clk 262 ps at SS against 350: pass; core_clk 356 ps in capture at SS in run 07 (418 ps in run 05) and 363.7 ps in run 10, where the tree stage read 332.5 ps: open
+     - own clock check on the routed block, per domain, mode and corner (make clock-check, runs 05, 07, 10 and 11)
+     - dev_clk 261 ps at SS against 350: pass; core_clk 349.8 ps in capture at SS in run 11 (418 ps in run 05, 356 ps in run 07, 363.7 ps in run 10): pass; the core_clk tree and clock gate stage, 231.9 ps against its budget of 160 ps: open
    * - S4, S6
      - bench runs test=resets (watermark held as a level across core_clk resets) and test=sequential at the completion bound
      - pass (bench at commit 5b21d53)

@@ -73,7 +73,7 @@ describe the controllers.
 
 The measured insertion delay and skew are listed in the following table, for
 balancing at the hub. They come from the project's clock check on the
-extracted final block of run 10.
+extracted final block of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -87,39 +87,39 @@ extracted final block of run 10.
    * - func
      - core_clk
      - core
-     - 363
-     - 260
-     - 67
+     - 349
+     - 246
+     - 55
    * - func
      - dev_clk
      - dev
-     - 261
+     - 260
      - 181
-     - 30
+     - 29
    * - capture
      - core_clk
      - core
-     - 364
-     - 261
-     - 67
+     - 350
+     - 246
+     - 55
    * - capture
      - dev_clk
      - dev
-     - 262
+     - 261
      - 181
-     - 30
+     - 29
    * - shift
      - scan_clk
      - core
-     - 358
-     - 257
-     - 67
+     - 344
+     - 243
+     - 55
    * - shift
      - scan_clk
      - dev
-     - 254
-     - 177
-     - 30
+     - 253
+     - 176
+     - 29
 
 The timing models carry the same latency on their clock pins. The hub
 balances each clock to the mean arrival at the block's registers, which is
@@ -199,7 +199,7 @@ inside the block at SS in func mode are listed in the following table.
 ==================
 
 VDD (0.7 V) and VSS enter on M6 straps across the block. The power at the
-workload activity is 59.1 mW at TT (run 10, typical SRAM views, an estimate).
+workload activity is 59.1 mW at TT (run 11, typical SRAM views, an estimate).
 The static IR drop inside the block is 0.74 % of VDD and 1.10 % on VSS with
 the supplies ideal at the M6 pins, which is the share that the block takes
 of the chip's drop budget.
@@ -211,10 +211,16 @@ The block is not signed off. The open items, each with its best figure and
 cause, are listed in the README and in signoff/pending. The items that an
 integrator must allow for are:
 
-* hold inside the block misses by up to 7.8 ps at FF on 24 scan-input
-  endpoints, which matters in shift mode.
-* core_clk insertion is 364 ps at SS, 14 ps over the block's limit.
-
+* the sign-off command's gate-level simulation fails its capture run in the
+  command's own simulator build; the project's stand-in runs every bench run
+  on both netlists and is the gate-level evidence (README, status).
+* hold inside the block is met by 8.3 ps at FF (shift mode) and 8.6 ps in
+  func and capture. Flat timing at a top has read hold inside an asap7 block
+  4 to 6 ps worse than the block alone, so the top should time the block
+  flat or keep that margin.
+* core_clk insertion is 349.8 ps at SS in capture, 0.2 ps under the block's
+  limit; the tree and clock gate stage takes 231.9 ps of it against a stage
+  budget of 160 ps.
 * the figures that involve the SRAMs rest on typical-only timing views, with
   a 10 % derate, and are estimates.
 * the scan outputs are undefined outside shift mode.

@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something has a record beside this table. The file
 signoff.csv beside it is written by ``signoff run --record`` and holds the
-figures of the last recorded sign-off run (run 10). Timing is
+figures of the last recorded sign-off run (run 11). Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Figures before the clock tree use ideal clocks and estimated
 wires. The runs are listed in the following table.
@@ -112,6 +112,15 @@ wires. The runs are listed in the following table.
      - +3.5 (placed), +0.2 (CTS), +6.6 (GRT), +24.9 (routed), +3.0 (after the ECO stage, extracted)
      - 0
      - -7.8 (FF, every mode, 24 scan-input endpoints)
+     - 0
+     - 0 in both routes; sign-off drc passes
+     - 81,891 synthesized cells, 32,516 die
+   * - 11 closing run, ECO stage on kept guides
+     - ae3603d
+     - GDS, ECO stage and full sign-off
+     - +3.5 (placed), +0.2 (CTS), +6.6 (GRT), +24.9 (routed), +7.0 (after the ECO stage, sign-off)
+     - 0
+     - +8.3 (FF, shift); +8.6 (FF, func and capture)
      - 0
      - 0 in both routes; sign-off drc passes
      - 81,891 synthesized cells, 32,516 die

@@ -4,16 +4,16 @@ sandpiper_vws,bench_one_bin_cycles_per_page,3.122
 sandpiper_vws,bench_sequential_cycles_per_page,1.978
 sandpiper_vws,bench_steady_end_ns,32946.9
 sandpiper_vws,bench_steady_start_ns,3704.8
-sandpiper_vws,cell_area_um2,13025.2
+sandpiper_vws,cell_area_um2,13036
 sandpiper_vws,core_area_um2,30935.8
 sandpiper_vws,die_area_um2,32516.3
 sandpiper_vws,excepted_endpoints,246
 sandpiper_vws,exceptions,38
-sandpiper_vws,hold_slack_ns,-0.007801
+sandpiper_vws,hold_slack_ns,0.008258
 sandpiper_vws,max_delays_ns,2.25
 sandpiper_vws,period_ns,1.25
-sandpiper_vws,power_mw,59.1034
-sandpiper_vws,setup_slack_ns,0.003044
+sandpiper_vws,power_mw,59.0925
+sandpiper_vws,setup_slack_ns,0.006971
 sandpiper_vws,synth_cells,81891
 sandpiper_vws,timed_endpoints,92383
-sandpiper_vws,wire_length_um,584284
+sandpiper_vws,wire_length_um,584131
