@@ -26,6 +26,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/occ.mk
 include scripts/gatesim.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests

@@ -266,7 +266,7 @@ drained. The answer is sent when the flush has been registered, and does not
 wait for the drains.
 
 A WRITE to a drain threshold takes effect for every close decision after the
-answer is sent.
+answer is sent. A WRITE to EXTENT_BOUNDARY takes effect as section 5.3 gives.
 
 3.3 Acceptance
 --------------
@@ -368,9 +368,11 @@ table.
      - zero
      -
 
-An extent is a run of 1 to 32 pages with consecutive block addresses (each
-one more than the one before) inside one 32-page granule. extent_tlast is
-high on its last page. A page is handed off when the beat that carries
+An extent is a run of pages with consecutive block addresses (each one more
+than the one before) inside one aligned range of 2^k pages, where k is the
+boundary setting held in EXTENT_BOUNDARY (section 5.3). At the reset value
+of 5 the range is the 32-page granule. extent_tlast is high on its last
+page. A page is handed off when the beat that carries
 extent_tlast of its extent is accepted. The hub discards an extent cut by a
 reset before its extent_tlast.
 
@@ -385,6 +387,28 @@ completion_ready is high outside dev_clk reset while the completion crossing,
 which holds eight completions, has room. The crossing drains at one
 completion per core cycle, so a burst at the full dev_clk rate sees
 completion_ready fall for about one cycle in five.
+
+5.3 Extent boundary
+-------------------
+
+EXTENT_BOUNDARY holds k, and the aligned range of a page is the 2^k pages
+that share its block address bits [39:k]. The values 6 and 7 act as 5, and
+k = 0 makes every page an extent of its own. A page ends its extent when the
+next page's address is not its address plus one, when its address is the
+last of its aligned range, when the next page's address is the first of its
+aligned range, or at the end of a drain.
+
+Each page takes the value of k in force when its descriptor is read from the
+store. Pages are read from the store in the order in which they leave on the
+extent stream. A write therefore takes effect from the next page read after
+it: an extent under way ends at the new boundary if its next page would
+cross it, and pages already read keep the boundary under which they were
+read. Two consecutive pages of one extent never have a boundary between them
+that is in force for either page. The pages of every victim accepted after
+the configuration beat that writes EXTENT_BOUNDARY take the new value. A page
+of a victim accepted before that beat may take the old or the new value, and
+once one page has taken the new value every later page on the extent stream
+takes it too.
 
 6 Watermark
 ===========
@@ -418,8 +442,8 @@ Counters count in the core_clk domain, and the saturating ones stop at
    * - 0x00
      - IDENT
      - RO
-     - 0x5657_nn01
-     - [31:16] 0x5657, [15:8] NUM_BINS, [7:0] version 0x01
+     - 0x5657_nn02
+     - [31:16] 0x5657, [15:8] NUM_BINS, [7:0] version 0x02
    * - 0x01
      - DRAIN_RUNS
      - RW
@@ -495,6 +519,11 @@ Counters count in the core_clk domain, and the saturating ones stop at
      - RO
      - 0
      - [31:0] stored watermark bits [63:32]
+   * - 0x10
+     - EXTENT_BOUNDARY
+     - RW
+     - 5
+     - [2:0] k, every extent lies inside one aligned range of 2^k pages (section 5.3); other bits read 0
 
 Any other index answers 0x02. A READ of VICTIM_COUNT or MALFORMED_COUNT
 counts every beat accepted before the READ. The other counters and
@@ -660,7 +689,8 @@ table as updated by every insert and clear up to and including cycle n+1.
 The block takes one beat per core cycle on the victim stream and offers one
 page per dev cycle on the extent stream. Over traffic spread across bins it
 sustains one page per two core cycles, measured from the first victim
-accepted to the last page handed off in steady state.
+accepted to the last page handed off in steady state, at every
+EXTENT_BOUNDARY setting.
 
 Traffic confined to one bin is bounded at one page per two core cycles,
 because every page is written once and read once on that bin's single-port

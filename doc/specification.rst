@@ -290,8 +290,12 @@ traffic spread over bins the drain peaks at one page per cycle.
 The coalescer reads each chosen slot's descriptor from the store, which frees
 the slot, and holds one page back so that it knows whether the next page
 continues the extent. A page ends its extent when the next page's address is
-not its address plus one, when its address ends a granule (bits [4:0] equal
-31), or at the end of the drain. A page whose descriptor is uncorrectable is
+not its address plus one, when its address ends its aligned range of 2^k
+pages (bits [k-1:0] all ones), when the next page's address starts one (bits
+[k-1:0] all zeros), or at the end of the drain. k is the EXTENT_BOUNDARY
+register, 5 at reset, so the range is the granule unless software narrows it.
+Both tests are made as a page arrives from the store, with the value of k in
+that cycle, and their results are kept with the page in the queue. A page whose descriptor is uncorrectable is
 dropped.
 
 Each page is given an in-flight entry in the same cycle as it is written into
