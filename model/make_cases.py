@@ -31,6 +31,16 @@ KIND_END         = 0xFF
 
 RULE = "=" * 76
 
+# Cases that one release alone runs, because their outcome differs between
+# releases. Both releases run every other case.
+CASE_RELEASES = {
+    "configuration":       "1.0",
+    "stalled_victim":      "1.0",
+    "configuration_v1_1":  "1.1",
+    "stalled_victim_v1_1": "1.1",
+    "extent_boundary":     "1.1",
+}
+
 
 def word(kind, line=0, **fields):
     value = (kind << 248) | ((line & 0xFFFFFFFF) << 192)
@@ -98,7 +108,7 @@ def expected_text(name, outcome):
 
     # Status answers in order
     for number, status in enumerate(outcome.statuses, start=1):
-        lines.append(f"status {number:4d}  {vws_model.describe_status(status)}  line {status.line}")
+        lines.append(f"status {number:4d}  {vws_model.describe_status(status, outcome.release)}  line {status.line}")
 
     # Points that the bench checks in stream order
     lines.append("")
@@ -113,20 +123,40 @@ def expected_text(name, outcome):
     for bin_index, generations in enumerate(outcome.generations):
         lines += ["", f"bin {bin_index}"]
         for generation in generations:
-            lines.append(f"  generation {generation.number} highest 0x{generation.highest:016X}")
+            boundary = ""
+            if generation.boundary != vws_model.GRANULE_BITS:
+                boundary = f" boundary {generation.boundary}"
+            lines.append(f"  generation {generation.number} highest 0x{generation.highest:016X}{boundary}")
             for extent in generation.extents:
                 frames = " ".join(f"{victim.frame:04X}" for victim in extent)
                 lines.append(f"    0x{extent[0].address:010X} +{len(extent):<2d} {frames}")
     return "\n".join(lines) + "\n"
 
 
-def generate(path, bins, close_idle=vws_model.CLOSE_IDLE):
+def case_releases(name, release=None):
+    if release:
+        return [release]
+    if name in CASE_RELEASES:
+        return [CASE_RELEASES[name]]
+    return list(vws_model.RELEASES)
+
+
+def generate(path, bins, close_idle=vws_model.CLOSE_IDLE, releases=(vws_model.RELEASE,)):
     name = path.stem
     if not vws_model.valid_case_name(name):
         raise vws_model.CaseError(0, f"case name {name} is not lower case with underscores")
-    outcome = vws_model.run_case(path.read_text(), bins, close_idle)
-    return {path.with_suffix(".expected"): expected_text(name, outcome),
-            path.with_suffix(".hex"): hex_text(name, outcome)}
+
+    # A case run by several releases must give one set of files
+    made = {}
+    for release in releases:
+        outcome = vws_model.run_case(path.read_text(), bins, close_idle, release)
+        files = {path.with_suffix(".expected"): expected_text(name, outcome),
+                 path.with_suffix(".hex"): hex_text(name, outcome)}
+        for other, other_files in made.items():
+            if other_files != files:
+                raise vws_model.CaseError(0, f"releases {other} and {release} differ, so each needs its own case")
+        made[release] = files
+    return files
 
 
 def main():
@@ -137,16 +167,22 @@ def main():
     parser.add_argument("--close-idle", type=int, default=vws_model.CLOSE_IDLE,
                         help="idle core cycles after each close (0 shows the timing dependence)")
     parser.add_argument("--output", type=pathlib.Path, help="folder for the files (default: beside each case)")
+    parser.add_argument("--version", choices=list(vws_model.RELEASES),
+                        help="release of the design (default: every release that runs the case)")
     options = parser.parse_args()
 
-    paths = options.cases or sorted(CASES.glob("*.case"))
+    paths = options.cases
+    if not paths:
+        paths = [path for path in sorted(CASES.glob("*.case"))
+                 if options.version in (None, CASE_RELEASES.get(path.stem, options.version))]
     if not paths:
         print("no cases found", file=sys.stderr)
         return 1
     status = 0
     for path in paths:
         try:
-            files = generate(path, options.bins, options.close_idle)
+            releases = case_releases(path.stem, options.version)
+            files = generate(path, options.bins, options.close_idle, releases)
             if options.output:
                 files = {options.output / target.name: text for target, text in files.items()}
         except vws_model.CaseError as error:
@@ -161,7 +197,7 @@ def main():
             else:
                 target.write_text(text)
         if not options.check:
-            print(f"{path.stem}: {len(files)} files")
+            print(f"{path.stem}: {len(files)} files, release {' and '.join(releases)}")
     return status
 
 

@@ -5,14 +5,17 @@
 import dataclasses
 import re
 
-GRANULE_PAGES    = 32
+GRANULE_BITS     = 5
 RUN_ENTRIES      = 8
 BIN_REGIONS      = 16
 STORE_SLOTS      = 512
 INFLIGHT_ENTRIES = 64
 DEFAULT_BINS     = 6
-VERSION          = 0x01
 CLOSE_IDLE       = 32
+
+# IDENT version byte of each release
+RELEASES = {"1.0": 0x01, "1.1": 0x02}
+RELEASE  = "1.1"
 
 OPCODE_READ  = 0x01
 OPCODE_WRITE = 0x02
@@ -42,33 +45,41 @@ DATA_MASK = (1 << 32) - 1
 
 @dataclasses.dataclass(frozen=True)
 class Register:
-    index:  int
-    name:   str
-    access: str
-    width:  int
+    index:   int
+    name:    str
+    access:  str
+    width:   int
+    version: int
 
 
 REGISTERS = [
-    Register(0x00, "IDENT",                  "RO",   32),
-    Register(0x01, "DRAIN_RUNS",             "RW",   5),
-    Register(0x02, "DRAIN_AGE",              "RW",   16),
-    Register(0x03, "STORE_LIMIT",            "RW",   10),
-    Register(0x04, "ERROR_STATUS",           "RW1C", 7),
-    Register(0x05, "ERROR_INJECT",           "RW",   4),
-    Register(0x06, "CORRECTED_COUNT",        "RO",   16),
-    Register(0x07, "UNCORRECTABLE_COUNT",    "RO",   16),
-    Register(0x08, "MALFORMED_COUNT",        "RO",   16),
-    Register(0x09, "STRAY_COMPLETION_COUNT", "RO",   16),
-    Register(0x0A, "VICTIM_COUNT",           "RO",   32),
-    Register(0x0B, "EXTENT_COUNT",           "RO",   32),
-    Register(0x0C, "STORE_OCCUPANCY",        "RO",   10),
-    Register(0x0D, "INFLIGHT_OCCUPANCY",     "RO",   7),
-    Register(0x0E, "WATERMARK_LOW",          "RO",   32),
-    Register(0x0F, "WATERMARK_HIGH",         "RO",   32),
+    Register(0x00, "IDENT",                  "RO",   32, 0x01),
+    Register(0x01, "DRAIN_RUNS",             "RW",   5,  0x01),
+    Register(0x02, "DRAIN_AGE",              "RW",   16, 0x01),
+    Register(0x03, "STORE_LIMIT",            "RW",   10, 0x01),
+    Register(0x04, "ERROR_STATUS",           "RW1C", 7,  0x01),
+    Register(0x05, "ERROR_INJECT",           "RW",   4,  0x01),
+    Register(0x06, "CORRECTED_COUNT",        "RO",   16, 0x01),
+    Register(0x07, "UNCORRECTABLE_COUNT",    "RO",   16, 0x01),
+    Register(0x08, "MALFORMED_COUNT",        "RO",   16, 0x01),
+    Register(0x09, "STRAY_COMPLETION_COUNT", "RO",   16, 0x01),
+    Register(0x0A, "VICTIM_COUNT",           "RO",   32, 0x01),
+    Register(0x0B, "EXTENT_COUNT",           "RO",   32, 0x01),
+    Register(0x0C, "STORE_OCCUPANCY",        "RO",   10, 0x01),
+    Register(0x0D, "INFLIGHT_OCCUPANCY",     "RO",   7,  0x01),
+    Register(0x0E, "WATERMARK_LOW",          "RO",   32, 0x01),
+    Register(0x0F, "WATERMARK_HIGH",         "RO",   32, 0x01),
+    Register(0x10, "EXTENT_BOUNDARY",        "RW",   3,  0x02),
 ]
 
-REGISTER_BY_INDEX = {register.index: register for register in REGISTERS}
-REGISTER_BY_NAME  = {register.name: register for register in REGISTERS}
+REGISTER_BY_NAME = {register.name: register for register in REGISTERS}
+
+
+def registers_of(release):
+    """Registers that a release decodes, by index."""
+    version = RELEASES[release]
+    return {register.index: register for register in REGISTERS if register.version <= version}
+
 
 # Registers whose value follows the drain, sampled once every eligible
 # generation has been seen handed off
@@ -189,20 +200,22 @@ def expand(records):
 
 @dataclasses.dataclass
 class Victim:
-    address: int
-    frame:   int
-    lsn:     int
-    order:   int
-    errors:  set = dataclasses.field(default_factory=set)
+    address:  int
+    frame:    int
+    lsn:      int
+    order:    int
+    errors:   set = dataclasses.field(default_factory=set)
+    boundary: int = GRANULE_BITS
 
 
 @dataclasses.dataclass
 class Generation:
-    bin:     int
-    number:  int
-    entries: list
-    highest: int
-    extents: list = dataclasses.field(default_factory=list)
+    bin:      int
+    number:   int
+    entries:  list
+    highest:  int
+    extents:  list = dataclasses.field(default_factory=list)
+    boundary: int = GRANULE_BITS
 
 
 @dataclasses.dataclass
@@ -228,6 +241,7 @@ class Status:
 
 @dataclasses.dataclass
 class Outcome:
+    release:     str
     bins:        int
     steps:       list
     statuses:    list
@@ -274,19 +288,29 @@ class Bin:
         return len(self.open) % RUN_ENTRIES == 0 and self.regions() >= BIN_REGIONS
 
 
-def form_extents(entries):
+def form_extents(entries, boundary=GRANULE_BITS):
     """Sort one generation by address, equal addresses in arrival order, and cut it into extents."""
     ordered = sorted(entries, key=lambda victim: (victim.address, victim.order))
+    for victim in ordered:
+        victim.boundary = boundary
     survivors = [victim for victim in ordered if "store_double" not in victim.errors]
+    return ordered, cut_extents(survivors)
+
+
+def cut_extents(pages):
+    """Cut pages in read order into extents, each page under the boundary that it was read with."""
     extents = []
-    for victim in survivors:
+    for page in pages:
         if extents:
             previous = extents[-1][-1]
-            if victim.address == previous.address + 1 and previous.address % GRANULE_PAGES != GRANULE_PAGES - 1:
-                extents[-1].append(victim)
+
+            # The previous page's range ends here, or this page's range starts here
+            edge = 1 << min(previous.boundary, page.boundary)
+            if page.address == previous.address + 1 and page.address % edge:
+                extents[-1].append(page)
                 continue
-        extents.append([victim])
-    return ordered, extents
+        extents.append([page])
+    return extents
 
 
 # ----------------------------------------------------------------------------
@@ -294,19 +318,24 @@ def form_extents(entries):
 # ----------------------------------------------------------------------------
 
 class Model:
-    def __init__(self, bins=DEFAULT_BINS, close_idle=CLOSE_IDLE):
+    def __init__(self, bins=DEFAULT_BINS, close_idle=CLOSE_IDLE, release=RELEASE):
         if not 1 <= bins <= 16:
             raise ValueError("NUM_BINS must lie between 1 and 16")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.release = release
+        self.registers = registers_of(release)
         self.bin_count = bins
         self.close_idle = close_idle
         self.bins = [Bin(index) for index in range(bins)]
 
         # Registers
-        self.drain_runs   = 8
-        self.drain_age    = 1024
-        self.store_limit  = 448
-        self.error_status = 0
-        self.error_inject = 0
+        self.drain_runs      = 8
+        self.drain_age       = 1024
+        self.store_limit     = 448
+        self.error_status    = 0
+        self.error_inject    = 0
+        self.extent_boundary = GRANULE_BITS
 
         # Counters
         self.corrected     = 0
@@ -330,6 +359,7 @@ class Model:
         self.injection_lagging  = False
         self.stall              = None
         self.backlog            = []
+        self.boundary_held      = set()
 
         self.steps    = []
         self.statuses = []
@@ -342,7 +372,10 @@ class Model:
         return (address >> 5) % self.bin_count
 
     def ident(self):
-        return 0x56570000 | (self.bin_count << 8) | VERSION
+        return 0x56570000 | (self.bin_count << 8) | RELEASES[self.release]
+
+    def boundary(self):
+        return min(self.extent_boundary, GRANULE_BITS)
 
     def runs_rule(self, bin_state):
         return 1 <= self.drain_runs <= 16 and len(bin_state.open) // RUN_ENTRIES >= self.drain_runs
@@ -420,7 +453,8 @@ class Model:
 
     def drain(self, bin_state, line, occupancy_low, occupancy_high):
         generation = bin_state.closed
-        ordered, extents = form_extents(generation.entries)
+        generation.boundary = self.boundary()
+        ordered, extents = form_extents(generation.entries, generation.boundary)
         generation.entries = ordered
         generation.extents = extents
         bin_state.generations.append(generation)
@@ -578,13 +612,13 @@ class Model:
     # ------------------------------------------------------------------------
 
     def configuration(self, opcode, register, value, data, line, step=None):
-        known = register in REGISTER_BY_INDEX
+        known = register in self.registers
 
         # Settle what the answer or the new threshold depends on
         if opcode == OPCODE_READ and known:
             if register in DRAIN_REGISTERS or (register == 0x0D and self.hold_completions):
                 self.sync_all(line)
-        if opcode == OPCODE_WRITE and register in (0x01, 0x03):
+        if opcode == OPCODE_WRITE and known and register in (0x01, 0x03, 0x10):
             self.sync_all(line)
         if opcode == OPCODE_WRITE and register == 0x05 and value & 0x8:
             self.sync_all(line)
@@ -611,7 +645,7 @@ class Model:
             self.answer(opcode, register, RESULT_UNKNOWN_REGISTER, 0, FULL_MASK, line)
             return
         if opcode == OPCODE_WRITE:
-            if REGISTER_BY_INDEX[register].access == "RO":
+            if self.registers[register].access == "RO":
                 self.answer(opcode, register, RESULT_READ_ONLY, 0, FULL_MASK, line)
                 return
             self.write(register, value, line)
@@ -619,7 +653,7 @@ class Model:
         self.answer(opcode, register, RESULT_DONE, stored, mask, line)
 
     def write(self, register, value, line):
-        width = REGISTER_BY_INDEX[register].width
+        width = self.registers[register].width
         value &= (1 << width) - 1
         if register == 0x01:
             self.drain_runs = value
@@ -651,6 +685,12 @@ class Model:
                 if target == 1 and any(bin_state.closed is not None and bin_state.open for bin_state in self.bins):
                     raise CaseError(line, "arm the run buffer only while no close is held back")
                 self.injection = (("store", "runbuf", "fifo")[target], double)
+        elif register == 0x10:
+            self.extent_boundary = value
+
+            # Nothing drains here, but a held generation freed before the answer
+            # is seen may have its pages read on either side of the write.
+            self.boundary_held.update(bin_state.index for bin_state in self.bins if bin_state.closed is not None)
 
     def read(self, register):
         """Register value and the mask of its bits that are fixed when the READ is processed."""
@@ -699,10 +739,12 @@ class Model:
             value = self.watermark & DATA_MASK
             if not self.settled:
                 value_mask = 0
-        else:
+        elif register == 0x0F:
             value = self.watermark >> 32
             if not self.settled:
                 value_mask = 0
+        else:
+            value = self.extent_boundary
         return value, (FULL_MASK & ~DATA_MASK) | value_mask
 
     def answer(self, opcode, register, result, data, mask, line):
@@ -725,6 +767,9 @@ class Model:
         self.watermark = lsn
         for bin_state in self.bins:
             if bin_state.pending and bin_state.closed.highest <= lsn:
+                if bin_state.index in self.boundary_held:
+                    raise CaseError(line, f"bin {bin_state.index} drains before the EXTENT_BOUNDARY write is seen at a wait, "
+                                          "so its boundary depends on timing")
                 bin_state.eligible = True
 
         # A victim held at a full bin enters when the drain frees its regions
@@ -770,6 +815,7 @@ class Model:
         self.settled = True
         self.injection_lagging = False
         self.recent_arrivals = 0
+        self.boundary_held = set()
 
     def reuse(self, frame, line):
         if not self.settled or self.stall:
@@ -865,24 +911,24 @@ class Model:
             self.completions("release", last)
         if not self.steps or self.steps[-1].kind != "wait" or not self.settled:
             self.wait(last)
-        return Outcome(self.bin_count, self.steps, self.statuses,
+        return Outcome(self.release, self.bin_count, self.steps, self.statuses,
                        [bin_state.generations for bin_state in self.bins])
 
 
-def run_case(text, bins=DEFAULT_BINS, close_idle=CLOSE_IDLE):
-    return Model(bins, close_idle).run(parse_case(text))
+def run_case(text, bins=DEFAULT_BINS, close_idle=CLOSE_IDLE, release=RELEASE):
+    return Model(bins, close_idle, release).run(parse_case(text))
 
 
 OPCODE_NAMES = {OPCODE_READ: "READ", OPCODE_WRITE: "WRITE", OPCODE_FLUSH: "FLUSH"}
 RESULT_NAMES = {0: "done", 1: "unknown-opcode", 2: "unknown-register", 3: "read-only"}
 
 
-def register_name(index):
-    register = REGISTER_BY_INDEX.get(index)
+def register_name(index, release=RELEASE):
+    register = registers_of(release).get(index)
     return register.name if register else f"0x{index:02X}"
 
 
-def describe_status(status):
+def describe_status(status, release=RELEASE):
     opcode = OPCODE_NAMES.get(status.opcode, f"0x{status.opcode:02X}")
     value_mask = status.mask & DATA_MASK
     if value_mask == DATA_MASK:
@@ -891,7 +937,7 @@ def describe_status(status):
         data = "any"
     else:
         data = f"0x{status.data & value_mask:08X}/0x{value_mask:08X}"
-    register = "-" if status.opcode == OPCODE_FLUSH else register_name(status.register)
+    register = "-" if status.opcode == OPCODE_FLUSH else register_name(status.register, release)
     return f"{opcode:<8} {register:<24} {RESULT_NAMES[status.result]:<17} {data}"
 
 

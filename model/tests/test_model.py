@@ -17,8 +17,8 @@ import vws_model  # noqa: E402
 PREAMBLE = "write DRAIN_AGE 0\n"
 
 
-def run(text, bins=8):
-    return vws_model.run_case(PREAMBLE + text, bins)
+def run(text, bins=8, release=vws_model.RELEASE):
+    return vws_model.run_case(PREAMBLE + text, bins, release=release)
 
 
 def extents(outcome, bin_index):
@@ -78,6 +78,141 @@ def test_extents_stop_at_thirty_two_pages():
 def test_gap_ends_an_extent():
     outcome = run("watermark 100\nvictim 4 1 1\nvictim 6 2 1\nvictim 5 3 1\nvictim 9 4 1\nflush\n")
     assert extents(outcome, 0) == [[(4, 1), (5, 3), (6, 2)], [(9, 4)]]
+
+
+# ----------------------------------------------------------------------------
+# Extent boundary
+# ----------------------------------------------------------------------------
+
+def boundary_answers(outcome):
+    return [status.data for status in outcome.statuses if status.register == 0x10]
+
+
+def test_extent_boundary_register():
+    outcome = run("""
+        read EXTENT_BOUNDARY
+        write EXTENT_BOUNDARY 7
+        read EXTENT_BOUNDARY
+        write EXTENT_BOUNDARY 0xFFFFFFFA
+        write EXTENT_BOUNDARY 8
+        read IDENT
+        """, bins=7)
+    assert boundary_answers(outcome) == [5, 7, 7, 2, 0]
+    assert outcome.statuses[-1].data == 0x5657_0702
+    assert all(status.result == vws_model.RESULT_DONE for status in outcome.statuses)
+
+
+def test_release_one_zero_has_no_extent_boundary():
+    outcome = run("""
+        read IDENT
+        write EXTENT_BOUNDARY 2
+        watermark 100
+        sequence 0x1E 4 1 1 1
+        flush
+        """, release="1.0")
+    words = [status.word for status in outcome.statuses]
+    assert words[1] == 0x01_00_00_00_5657_0801
+    assert words[2] == 0x02_02_10_00_0000_0000
+    assert extents(outcome, 0) == [[(0x1E, 1), (0x1F, 2)]]
+    assert extents(outcome, 1) == [[(0x20, 3), (0x21, 4)]]
+    assert vws_model.describe_status(outcome.statuses[2], "1.0").split()[1] == "0x10"
+
+
+@pytest.mark.parametrize("boundary, lengths", [
+    (0, [1] * 10),
+    (1, [1, 2, 2, 2, 2, 1]),
+    (2, [1, 4, 4, 1]),
+    (4, [10]),
+    (5, [10]),
+    (6, [10]),
+    (7, [10]),
+])
+def test_extents_end_at_aligned_ranges(boundary, lengths):
+    outcome = run(f"write EXTENT_BOUNDARY {boundary}\nwatermark 100\nsequence 0x43 10 1 1 1\nflush\n")
+    assert [len(extent) for extent in extents(outcome, 2)] == lengths
+    assert outcome.generations[2][0].boundary == min(boundary, 5)
+
+
+def test_sixteen_page_ranges_split_a_granule():
+    outcome = run("write EXTENT_BOUNDARY 4\nwatermark 1000\nsequence 0x5F 34 -1 0 1\nflush\n")
+    assert [(extent[0][0], len(extent)) for extent in extents(outcome, 2)] == [(0x40, 16), (0x50, 16)]
+    assert [(extent[0][0], len(extent)) for extent in extents(outcome, 1)] == [(0x3E, 2)]
+
+
+def test_equal_addresses_stay_apart_under_any_boundary():
+    outcome = run("write EXTENT_BOUNDARY 1\nwatermark 100\nvictim 2 1 1\nvictim 3 2 1\nvictim 2 3 1\n"
+                  "victim 3 4 1\nflush\n")
+    assert extents(outcome, 0) == [[(2, 1)], [(2, 3), (3, 2)], [(3, 4)]]
+
+
+def test_write_applies_to_the_next_generation():
+    outcome = run("""
+        watermark 100
+        sequence 0x00 8 1 1 1
+        flush
+        write EXTENT_BOUNDARY 2
+        sequence 0x08 8 1 9 9
+        flush
+        """)
+
+    # The first generation may still drain, so the write waits for it
+    kinds = [step.kind for step in outcome.steps]
+    write = next(index for index, step in enumerate(outcome.steps)
+                 if step.kind == "beat" and (step.fields["data"] >> 32) & 0xFF == 0x10)
+    assert kinds[write - 1] == "sync"
+    assert [len(extent) for extent in extents(outcome, 0)] == [8, 4, 4]
+    assert [generation.boundary for generation in outcome.generations[0]] == [5, 2]
+
+
+def test_held_generation_takes_the_value_at_its_drain():
+    outcome = run("""
+        watermark 1
+        sequence 0x00 8 1 1 50
+        flush
+        wait
+        write EXTENT_BOUNDARY 2
+        wait
+        watermark 100
+        """)
+    assert [len(extent) for extent in extents(outcome, 0)] == [4, 4]
+
+
+def test_held_generation_freed_before_the_write_is_seen_is_refused():
+    with pytest.raises(vws_model.CaseError, match="EXTENT_BOUNDARY"):
+        run("watermark 1\nsequence 0x00 8 1 1 50\nflush\nwait\nwrite EXTENT_BOUNDARY 2\nwatermark 100\n")
+
+
+def page(address, boundary):
+    return vws_model.Victim(address, address, 1, address, boundary=boundary)
+
+
+def test_boundary_in_force_for_either_page_ends_the_extent():
+    pages = [page(0x03, 5), page(0x04, 2), page(0x05, 2), page(0x06, 5), page(0x07, 2), page(0x08, 5),
+             page(0x09, 0), page(0x0A, 5)]
+    cut = vws_model.cut_extents(pages)
+    assert [[victim.address for victim in extent] for extent in cut] == [
+        [0x03], [0x04, 0x05, 0x06, 0x07], [0x08], [0x09], [0x0A]]
+
+
+def test_case_extents_keep_inside_their_ranges():
+    text = (MODEL.parent / "tests" / "cases" / "extent_boundary.case").read_text()
+    outcome = vws_model.run_case(text)
+    boundaries = set()
+    for generations in outcome.generations:
+        for generation in generations:
+            boundaries.add(generation.boundary)
+            size = 1 << generation.boundary
+            pages = [victim for extent in generation.extents for victim in extent]
+            for extent in generation.extents:
+                addresses = [victim.address for victim in extent]
+                assert addresses == list(range(addresses[0], addresses[0] + len(addresses)))
+                assert addresses[0] // size == addresses[-1] // size
+            # No cut where the next page continues inside the range
+            for previous, following in zip(pages, pages[1:]):
+                joined = any(previous in extent and following in extent for extent in generation.extents)
+                if following.address == previous.address + 1 and following.address % size:
+                    assert joined
+    assert boundaries == {0, 1, 2, 4, 5}
 
 
 # ----------------------------------------------------------------------------
@@ -351,9 +486,9 @@ def test_status_answers():
         write ERROR_STATUS 0x7F
         """, bins=7)
     words = [status.word for status in outcome.statuses]
-    assert words[1] == 0x01_00_00_00_5657_0701
+    assert words[1] == 0x01_00_00_00_5657_0702
     assert words[2] == 0x02_03_00_00_0000_0000
-    assert words[3] == 0x01_02_10_00_0000_0000
+    assert words[3] == 0x01_00_10_00_0000_0005
     assert words[4] == 0x07_01_01_00_0000_0000
     assert words[5] == 0x03_00_00_00_0000_0000
     assert words[6] == 0x02_00_01_00_0000_0003
@@ -448,6 +583,16 @@ def test_page_word_layout():
     assert (page >> 192) & 0xFF == 1
     assert words[0] >> 248 == make_cases.KIND_HEADER
     assert words[-1] >> 248 == make_cases.KIND_END
+
+
+def test_case_with_another_outcome_per_release_is_refused(tmp_path):
+    path = tmp_path / "ident_only.case"
+    path.write_text("read IDENT\n")
+    with pytest.raises(vws_model.CaseError, match="own case"):
+        make_cases.generate(path, 6, releases=["1.0", "1.1"])
+    assert make_cases.case_releases("configuration") == ["1.0"]
+    assert make_cases.case_releases("extent_boundary") == ["1.1"]
+    assert make_cases.case_releases("random_bins") == ["1.0", "1.1"]
 
 
 def test_committed_cases_are_current():
