@@ -266,6 +266,48 @@ proc derated_check { port_name clock type edge value_name } {
   return 1
 }
 
+# write_timing_model lists the timing groups of a pin in an order that
+# changes from one session to the next. Each run of groups is sorted by
+# related pin, type, sense and text, so that two builds compare equal.
+proc sort_timing_groups { lines } {
+  set sorted {}
+  set groups {}
+  set depth 0
+  foreach line $lines {
+    if { $depth == 0 && [regexp {^\s*timing\(\)\s*\{\s*$} $line] } {
+      set group {}
+    } elseif { $depth == 0 } {
+      # lsort is stable, so the keys are sorted from the last to the first
+      foreach index { 3 2 1 0 } {
+        set groups [lsort -index $index $groups]
+      }
+      foreach record $groups {
+        lappend sorted {*}[split [lindex $record 3] \n]
+      }
+      lappend sorted $line
+      set groups {}
+      continue
+    }
+
+    lappend group $line
+    incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+    if { $depth == 0 } {
+      set text [join $group \n]
+      set related {}
+      set type {}
+      set sense {}
+      regexp {related_pin : "([^"]*)"} $text -> related
+      regexp {timing_type : (\w+);} $text -> type
+      regexp {timing_sense : (\w+);} $text -> sense
+      lappend groups [list $related $type $sense $text]
+    }
+  }
+  if { $depth != 0 || [llength $groups] > 0 } {
+    error "the timing model ends inside its timing groups"
+  }
+  return $sorted
+}
+
 # One corner a session: with both loaded, the fast model takes the slow
 # corner's clock-to-output delays and hides hold misses at the top.
 # write_timing_model counts a port's driving cell into every arc, so the
@@ -377,8 +419,8 @@ if { $view == "lib" } {
   puts [format "Input checks moved by up to %.1f ps to their derated values" $largest]
 
   write_view $out_dir/$name.lib "/* $name.lib : written by flow/handoff.tcl with write_timing_model */" \
-    [join $lines \n]
-  set min_text [join $min_lines \n]
+    [join [sort_timing_groups $lines] \n]
+  set min_text [join [sort_timing_groups $min_lines] \n]
   regsub {library \(\S+\)} $min_text "library (${name}_min)" min_text
   write_view $out_dir/${name}_min.lib \
     "/* ${name}_min.lib : written by flow/handoff.tcl with write_timing_model, earliest paths */" $min_text
