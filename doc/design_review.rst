@@ -135,6 +135,16 @@ that covers it. Bench runs are named by their plusargs
      - minor
      - victim_tready stays low until recovery ends, and the interface datasheet tells the controller to resend only then.
      - Bench run test=resets
+   * - E1
+     - Version 1.1, EXTENT_BOUNDARY. With the boundary tested only on the page that ends a range, a write from 5 to 2 under traffic lets page 3, read under 5, continue into page 4, read under 2, so the extent crosses the new 4-page boundary.
+     - serious
+     - A page that starts its range under the value in force when it is read never continues an extent (interface datasheet section 5.3), so no boundary in force for either page lies inside an extent.
+     - Bench run test=boundary (k changed under traffic, every pair of pages held to the settings open to it); reference case extent_boundary
+   * - E2
+     - Version 1.1. At k = 0 every page is an extent of its own, so the extent FIFO's crossing counts and the in-flight table see one extent per page; if the dev side lost a cycle per extent the rate would fall below one page per two core cycles.
+     - serious
+     - None needed in the design; the rate is held to the specification's figure at every setting.
+     - Bench run test=boundary prints and bounds cycles per page at k = 0 and 4, test=workload at 5
 
 2 Status of the covers
 ======================
@@ -192,3 +202,6 @@ yet.
    * - S4, S6
      - bench runs test=resets (watermark held as a level across core_clk resets) and test=sequential at the completion bound
      - pass (bench at commit 5b21d53)
+   * - E1, E2
+     - bench run test=boundary and reference case extent_boundary on version 1.1's RTL
+     - pass: no extent crosses a boundary in force; 1.587, 1.569 and 1.672 core cycles per page at k = 0, 4 and 5

@@ -692,9 +692,38 @@ sustains one page per two core cycles, measured from the first victim
 accepted to the last page handed off in steady state, at every
 EXTENT_BOUNDARY setting.
 
+The top-level testbench measures the sustained rate on the RTL of version
+1.1 at three boundary settings, as given in the following table. Each run
+fails above 2.0 core cycles per page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - EXTENT_BOUNDARY
+     - Core cycles per page
+     - Testbench run
+   * - 5 (32 pages)
+     - 1.672
+     - workload, seed 1
+   * - 4 (16 pages)
+     - 1.569
+     - boundary, seed 11
+   * - 0 (1 page)
+     - 1.587
+     - boundary, seed 11
+
 Traffic confined to one bin is bounded at one page per two core cycles,
 because every page is written once and read once on that bin's single-port
-run buffer.
+run buffer. The testbench's one_bin run reports 3.122 core cycles per page
+for such traffic (bench_one_bin_cycles_per_page). That run offers a victim
+in every core cycle to one bin, with the watermark 100 core cycles behind
+acceptance and the drain registers at their reset values. Each generation
+closes at eight runs (64 victims) and can drain only when the watermark
+reaches its last victim, 100 cycles later. A bin holds one closed
+generation, so the open one fills the bin's remaining regions in that time
+and the victim stream stalls for about 142 of every 210 cycles. The figure
+therefore adds the watermark delay of each generation to the single-port
+bound.
 
 The in-flight table has 64 entries. An entry is allocated when its page is
 written into the extent FIFO and cleared about 8 core cycles after its

@@ -68,10 +68,15 @@ $(FLOW_STAMPS)/1_synth.sha: flow-force
 # ORFS appends to vars.tcl, and a stage that sources it takes the last value
 # of each setting. The old file is removed first, so that a setting of an
 # earlier run (FLOW_SDC given on its command line) can't outlive that run.
+# Yosys names each source by its path from the working folder, and those
+# names order its passes, so a patched copy is synthesized from its own
+# folder to keep the unchanged modules as they were.
+FLOW_SYNTH_DIR ?= .
+
 $(FLOW_NETLIST) $(FLOW_ORFS_VARS) &: $(FLOW_STAMPS)/1_synth.sha
 	@mkdir -p $(FLOW_LOGS)
-	$(FLOW_ORFS) clean_synth > $(FLOW_LOGS)/1_synth.log 2>&1
-	$(FLOW_ORFS) synth >> $(FLOW_LOGS)/1_synth.log 2>&1
+	cd $(FLOW_SYNTH_DIR) && $(FLOW_ORFS) clean_synth > $(abspath $(FLOW_LOGS))/1_synth.log 2>&1
+	cd $(FLOW_SYNTH_DIR) && $(FLOW_ORFS) synth >> $(abspath $(FLOW_LOGS))/1_synth.log 2>&1
 	rm -f $(FLOW_ORFS_VARS) $(FLOW_ORFS_VARS:.tcl=.gdb)
 	$(FLOW_ORFS) vars >> $(FLOW_LOGS)/1_synth.log 2>&1
 	@touch $(FLOW_NETLIST) $(FLOW_ORFS_VARS)
@@ -154,31 +159,33 @@ $(FLOW_FINAL_VIEWS) &: $(FLOW_STAMPS)/6_1_fill_final.sha
 
 final: $(FLOW_FINAL_VIEWS)
 
-# The layer map sits in the KLayout technology, whose LEF paths count from
-# the DEF's folder, so it is written there.
-FLOW_KLAYOUT_TECH = $(FLOW_DB)/klayout.lyt
-
 # Settings of the synthesis run, as ORFS wrote them
 flow_orfs_setting = $(shell echo 'source $(FLOW_ORFS_VARS); puts [join [lmap name {$(1)} { set ::env($$name) }]]' \
   | FLOW_HOME=$(FLOW_HOME) tclsh)
 
-$(FLOW_STAMPS)/6_2_gds.sha: flow-force | $(FLOW_DB)/6_final.def
-	$(call flow_content_stamp,$(FLOW_DB)/6_final.def $(FLOW_ORFS_VARS))
+# The layer map sits in the KLayout technology, whose LEF paths count from
+# the DEF's folder, so it is written there. $(1) database folder, $(2) stamp
+# folder, $(3) log folder
+define flow_gds
+$(2)/6_2_gds.sha: flow-force | $(1)/6_final.def
+	$$(call flow_content_stamp,$(1)/6_final.def $(FLOW_ORFS_VARS))
 
-$(FLOW_DB)/6_final.gds: $(FLOW_STAMPS)/6_2_gds.sha
+$(1)/6_final.gds: $(2)/6_2_gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(FLOW_KLAYOUT_TECH) \
-	  --lef-files $(call flow_orfs_setting,TECH_LEF SC_LEF ADDITIONAL_LEFS) \
-	  --reference-dir $(abspath $(FLOW_DB)) > $(FLOW_LOGS)/6_2_gds.log 2>&1
-	GDS_ALLOW_EMPTY='$(call flow_orfs_setting,GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=sandpiper_vws \
-	  -rd in_def=$(abspath $(FLOW_DB))/6_final.def \
-	  -rd in_files="$(call flow_orfs_setting,GDS_FILES)" \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $$(call flow_orfs_setting,TECH_LEF SC_LEF ADDITIONAL_LEFS) \
+	  --reference-dir $$(abspath $(1)) > $(3)/6_2_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$$(call flow_orfs_setting,GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=sandpiper_vws \
+	  -rd in_def=$$(abspath $(1))/6_final.def \
+	  -rd in_files="$$(call flow_orfs_setting,GDS_FILES)" \
 	  -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$(abspath $(FLOW_DB))/6_final.partial.gds \
-	  -rd tech_file=$(abspath $(FLOW_KLAYOUT_TECH)) \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/6_2_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/6_2_gds.log; exit 1; }
-	mv $(FLOW_DB)/6_final.partial.gds $@
+	  -rd out_file=$$(abspath $(1))/6_final.partial.gds \
+	  -rd tech_file=$$(abspath $(1))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(3)/6_2_gds.log 2>&1 \
+	  || { tail -20 $(3)/6_2_gds.log; exit 1; }
+	mv $(1)/6_final.partial.gds $$@
+endef
+$(eval $(call flow_gds,$(FLOW_DB),$(FLOW_STAMPS),$(FLOW_LOGS)))
 
 gds: $(FLOW_DB)/6_final.gds
 
@@ -197,6 +204,7 @@ ci-place: $(FLOW_DB)/3_2_scan_stitch.odb
 # ----------------------------------------------------------------------------
 
 HANDOFF_DIR     ?= build/handoff
+HANDOFF_DB      ?= $(FLOW_DB)
 HANDOFF_THREADS ?= 1
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := ss ff
@@ -211,22 +219,22 @@ HANDOFF_VIEWS := $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HAN
                  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB)
 
 # Every view rebuilds after the final database or the script changes
-HANDOFF_INPUTS := $(FLOW_DB)/6_final.odb flow/handoff.tcl
+HANDOFF_INPUTS := $(HANDOFF_DB)/6_final.odb flow/handoff.tcl
 
 # One session a view. $(1) view, $(2) log name, $(3) further settings
 define handoff_session
 	@mkdir -p $(HANDOFF_LOGS)
-	$(FLOW_STAGE_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$(1) $(3) \
+	$(FLOW_STAGE_ENV) FLOW_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_VIEW=$(1) $(3) \
 	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl \
 	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 	@test -s $@ || { echo "empty hand-off view $@"; exit 1; }
 endef
 
-$(HANDOFF_BASE).gds: $(FLOW_DB)/6_final.gds
+$(HANDOFF_BASE).gds: $(HANDOFF_DB)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_BASE).v: $(FLOW_DB)/6_final.v
+$(HANDOFF_BASE).v: $(HANDOFF_DB)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 

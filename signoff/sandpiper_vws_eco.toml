@@ -7,7 +7,7 @@ name    = "sandpiper_vws"
 design  = "eco/extent_boundary/design.json"
 
 [files]
-synth = "build/eco/synth/orfs/results/asap7/sandpiper_vws/base/1_2_yosys.v"
+synth = "build/eco/sandpiper_vws_synth.v"
 odb   = "build/eco/db/6_final.odb"
 gds   = "build/eco/db/6_final.gds"
 
