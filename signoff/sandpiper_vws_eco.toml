@@ -34,3 +34,12 @@ built     = "build/eco/handoff/sandpiper_vws.lef"
 [[rebuilt]]
 committed = "handoff/sandpiper_vws_*.lib"
 built     = "build/eco/handoff/sandpiper_vws_*.lib"
+
+# ----------------------------------------------------------------------------
+# Version 1.0's final database, which the ECO starts from
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/db/6_final.odb"
+keep   = ["pins", "pin_order", "outline", "placement"]
+reason = "version 1.1 is an ECO on version 1.0's final database; only the copied cones, the new registers and fill may differ"

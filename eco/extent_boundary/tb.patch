@@ -1,8 +1,6 @@
-diff --git a/tb/sandpiper_vws_tb.sv b/tb/sandpiper_vws_tb.sv
-index 96db55f..b58f667 100644
 --- a/tb/sandpiper_vws_tb.sv
 +++ b/tb/sandpiper_vws_tb.sv
-@@ -18,6 +18,8 @@ module sandpiper_vws_tb;
+@@ -18,6 +18,8 @@
      localparam int  SETTLE_CYCLES  = 64;
      localparam int  QUIET_CYCLES   = 48;
      localparam int  RESEND_DELAY   = 200;
@@ -11,7 +9,7 @@ index 96db55f..b58f667 100644
      localparam real NEVER          = 1.0e30;
  
      // Victim life
-@@ -59,6 +61,7 @@ module sandpiper_vws_tb;
+@@ -59,6 +61,7 @@
      localparam logic [7:0] INFLIGHT_OCCUPANCY  = 8'h0D;
      localparam logic [7:0] WATERMARK_LOW       = 8'h0E;
      localparam logic [7:0] WATERMARK_HIGH      = 8'h0F;
@@ -19,7 +17,7 @@ index 96db55f..b58f667 100644
  
      // ERROR_STATUS bits
      localparam int STORE_ERROR_BIT     = 0;
-@@ -107,13 +110,14 @@ module sandpiper_vws_tb;
+@@ -107,13 +110,14 @@
      localparam int LIVENESS       = 17;
      localparam int ERROR_CODES    = 18;
      localparam int TEST_MODE      = 19;
@@ -36,7 +34,37 @@ index 96db55f..b58f667 100644
      };
  
      int class_checked  [CLASS_COUNT];
-@@ -302,6 +306,8 @@ module sandpiper_vws_tb;
+@@ -147,9 +151,27 @@
+     logic         core_rst_n = 1'b1;
+     logic         dev_rst_n  = 1'b1;
+ 
+-    logic         test_mode;
++    logic         test_mode    = 1'b0;
+     logic         test_scan_enable;
+-    logic         test_trigger;
++    logic         test_trigger = 1'b0;
++
++    // Tasks that are not inlined write these copies, and edge-controlled
++    // processes drive the ports from them, because Verilator does not see a
++    // write made in such a task when it schedules logic that reads a level.
++    logic         core_rst_n_drive   = 1'b1;
++    logic         dev_rst_n_drive    = 1'b1;
++    logic         test_mode_drive    = 1'b0;
++    logic         test_trigger_drive = 1'b0;
++
++    always @(posedge core_rst_n_drive or negedge core_rst_n_drive)
++        core_rst_n = core_rst_n_drive;
++    always @(posedge dev_rst_n_drive or negedge dev_rst_n_drive)
++        dev_rst_n = dev_rst_n_drive;
++    always @(posedge test_mode_drive or negedge test_mode_drive)
++        test_mode = test_mode_drive;
++    always @(posedge test_trigger_drive or negedge test_trigger_drive)
++        test_trigger = test_trigger_drive;
++
+     logic [10:0]  test_scan_in;
+     logic [10:0]  test_scan_out;
+ 
+@@ -302,6 +324,8 @@
      int          victim_extent   [VICTIM_LIMIT];
      bit          address_flipped [VICTIM_LIMIT];
      bit          may_drop        [VICTIM_LIMIT];
@@ -45,7 +73,7 @@ index 96db55f..b58f667 100644
  
      int          frame_current   [65536];
      int          frame_previous  [65536];
-@@ -337,6 +343,8 @@ module sandpiper_vws_tb;
+@@ -337,6 +361,8 @@
          victim_extent[vid]   = -1;
          address_flipped[vid] = 1'b0;
          may_drop[vid]        = 1'b0;
@@ -54,7 +82,7 @@ index 96db55f..b58f667 100644
          frame_previous[frame] = frame_current[frame];
          frame_current[frame]  = vid;
          return vid;
-@@ -445,6 +453,7 @@ module sandpiper_vws_tb;
+@@ -445,6 +471,7 @@
      logic [31:0] model_drain_runs;
      logic [31:0] model_drain_age;
      logic [31:0] model_store_limit;
@@ -62,7 +90,7 @@ index 96db55f..b58f667 100644
      logic [2:0]  model_inject;
      int          inject_armed;          // FREE: 0, HOLD: 1, EITHER: unknown
      bit          inject_consumed;
-@@ -469,6 +478,7 @@ module sandpiper_vws_tb;
+@@ -469,6 +496,7 @@
          model_drain_runs   = 32'd8;
          model_drain_age    = 32'd1024;
          model_store_limit  = 32'd448;
@@ -70,11 +98,10 @@ index 96db55f..b58f667 100644
          model_inject       = 3'd0;
          inject_armed       = FREE;
          inject_consumed    = 1'b0;
-@@ -511,6 +521,67 @@ module sandpiper_vws_tb;
-         return '0;
+@@ -512,6 +540,67 @@
      endfunction
  
-+    // ========================================================================
+     // ========================================================================
 +    // Extent boundary history and generation windows
 +    // ========================================================================
 +
@@ -135,10 +162,11 @@ index 96db55f..b58f667 100644
 +            window_count[bin] = 0;
 +    endfunction
 +
-     // ========================================================================
++    // ========================================================================
      // Status answers expected
      // ========================================================================
-@@ -599,6 +670,14 @@ module sandpiper_vws_tb;
+ 
+@@ -599,6 +688,14 @@
      bit           extent_manual;
      bit           extent_manual_ready;
  
@@ -153,7 +181,7 @@ index 96db55f..b58f667 100644
      // ========================================================================
      // Device
      // ========================================================================
-@@ -874,7 +953,7 @@ module sandpiper_vws_tb;
+@@ -874,7 +971,7 @@
          int          stray_high;
          case (entry.register)
              IDENT: begin
@@ -162,7 +190,7 @@ index 96db55f..b58f667 100644
                          && (bin_count_known ? int'(value[15:8]) == bin_count : value[15:8] >= 8'd6 && value[15:8] <= 8'd10),
                          ("IDENT read %h", value))
              end
-@@ -884,6 +963,8 @@ module sandpiper_vws_tb;
+@@ -884,6 +981,8 @@
                  `EXPECT(REGISTERS, value == model_drain_age, ("DRAIN_AGE read %h, expected %h", value, model_drain_age))
              STORE_LIMIT:
                  `EXPECT(REGISTERS, value == model_store_limit, ("STORE_LIMIT read %h, expected %h", value, model_store_limit))
@@ -171,7 +199,7 @@ index 96db55f..b58f667 100644
              ERROR_STATUS:
                  check_error_status(value, entry.accept_time, now, "READ");
              ERROR_INJECT: begin
-@@ -972,6 +1053,10 @@ module sandpiper_vws_tb;
+@@ -972,6 +1071,10 @@
                  model_store_limit = {22'd0, written[9:0]};
                  `EXPECT(REGISTERS, answer == model_store_limit, ("WRITE STORE_LIMIT answered %h, expected %h", answer, model_store_limit))
              end
@@ -182,7 +210,7 @@ index 96db55f..b58f667 100644
              ERROR_STATUS: begin
                  // Bits 2 and 6 are cleared only by a core_clk reset
                  for (int bit_index = 0; bit_index < 7; bit_index++) begin
-@@ -1023,7 +1108,7 @@ module sandpiper_vws_tb;
+@@ -1023,7 +1126,7 @@
              expected_result = DONE;
          else if (entry.opcode != READ && entry.opcode != WRITE)
              expected_result = UNKNOWN_OPCODE;
@@ -191,7 +219,7 @@ index 96db55f..b58f667 100644
              expected_result = UNKNOWN_REGISTER;
          else if (entry.opcode == WRITE && read_only(entry.register))
              expected_result = READ_ONLY;
-@@ -1073,6 +1158,10 @@ module sandpiper_vws_tb;
+@@ -1073,6 +1176,10 @@
              entry.quiet       = quiet_now(now);
              entry.optional    = accepting_old;
              config_pending.push_back(entry);
@@ -202,7 +230,7 @@ index 96db55f..b58f667 100644
              return;
          end
  
-@@ -1094,6 +1183,9 @@ module sandpiper_vws_tb;
+@@ -1094,6 +1201,9 @@
              first_accept_time = now;
          last_accept_time = now;
          live_victims.push_back(vid);
@@ -212,7 +240,7 @@ index 96db55f..b58f667 100644
          if (!may_drop[vid])
              live_count++;
          else
-@@ -1294,6 +1386,7 @@ module sandpiper_vws_tb;
+@@ -1294,6 +1404,7 @@
          foreach (reuse_pending[index])
              reuse_pending[index].optional = 1'b1;
          resend_list.delete();
@@ -220,7 +248,7 @@ index 96db55f..b58f667 100644
      endfunction
  
      function automatic void core_reset_end(real now);
-@@ -1495,6 +1588,107 @@ module sandpiper_vws_tb;
+@@ -1495,6 +1606,107 @@
          end
      endfunction
  
@@ -328,7 +356,7 @@ index 96db55f..b58f667 100644
      function automatic void new_page_beat(logic [128:0] beat, real now);
          logic [39:0] address;
          logic [15:0] frame;
-@@ -1564,6 +1758,7 @@ module sandpiper_vws_tb;
+@@ -1564,6 +1776,7 @@
          extent_last_address = true_address;
          extent_pages.push_back(vid);
          extent_beats.push_back(beat);
@@ -336,7 +364,31 @@ index 96db55f..b58f667 100644
  
          // Page from before a core_clk reset
          if (victim_epoch[vid] < epoch && !recovery_pending)
-@@ -1905,7 +2100,7 @@ module sandpiper_vws_tb;
+@@ -1875,19 +2088,19 @@
+         both_requested = kind == RESET_BOTH;
+         if (kind != RESET_DEV) begin
+             core_assert_time = $realtime;
+-            core_rst_n = 1'b0;
++            core_rst_n_drive = 1'b0;
+         end
+         if (kind != RESET_CORE) begin
+             dev_assert_time = $realtime;
+-            dev_rst_n = 1'b0;
++            dev_rst_n_drive = 1'b0;
+         end
+         #(length);
+         if (kind != RESET_DEV) begin
+             core_release_time = $realtime;
+-            core_rst_n = 1'b1;
++            core_rst_n_drive = 1'b1;
+         end
+         if (kind != RESET_CORE)
+-            dev_rst_n = 1'b1;
++            dev_rst_n_drive = 1'b1;
+     endtask
+ 
+     // A reset at a random phase of both clocks
+@@ -1905,7 +2118,7 @@
          /*verilator no_inline_task*/
          int total;
          drain_all("final drain");
@@ -345,7 +397,25 @@ index 96db55f..b58f667 100644
              read_register(8'(register));
          wait_answers();
          wait_quiet("final reads");
-@@ -2069,6 +2264,7 @@ module sandpiper_vws_tb;
+@@ -2025,13 +2238,13 @@
+         both_requested   = 1'b1;
+         core_assert_time = 0.0;
+         dev_assert_time  = 0.0;
+-        core_rst_n       = 1'b0;
+-        dev_rst_n        = 1'b0;
++        core_rst_n_drive = 1'b0;
++        dev_rst_n_drive  = 1'b0;
+         clocks_enabled   = 1'b1;
+         #(40 * core_period);
+         core_release_time = $realtime;
+-        core_rst_n    = 1'b1;
+-        dev_rst_n     = 1'b1;
++        core_rst_n_drive = 1'b1;
++        dev_rst_n_drive = 1'b1;
+         power_on_done = 1'b1;
+         wait_recovery();
+     endtask
+@@ -2069,6 +2282,7 @@
              real stream_end;
              stream_end = last_accept_time;
              steady_figure("cycles_per_page", stream, stream_end, figure);
@@ -353,7 +423,7 @@ index 96db55f..b58f667 100644
              $display("FIGURE steady_start_ns %0.1f", handoff_times.size() > stream / 10 ? handoff_times[stream / 10] : 0.0);
              $display("FIGURE steady_end_ns %0.1f", stream_end);
          end
-@@ -2186,6 +2382,7 @@ module sandpiper_vws_tb;
+@@ -2186,6 +2400,7 @@
                  read_register(DRAIN_RUNS);
                  read_register(VICTIM_COUNT);
                  read_register(ERROR_STATUS);
@@ -361,7 +431,7 @@ index 96db55f..b58f667 100644
              end
          join
          if (pause_completions)
-@@ -2486,7 +2683,7 @@ module sandpiper_vws_tb;
+@@ -2486,7 +2701,7 @@
      task automatic config_between_victims();
          /*verilator no_inline_task*/
          logic [7:0] opcodes [4] = '{8'h00, 8'h04, 8'h7F, 8'hFF};
@@ -370,7 +440,7 @@ index 96db55f..b58f667 100644
              send_victim({random32()[7:0], random32()});
              read_register(8'(register));
          end
-@@ -2498,16 +2695,19 @@ module sandpiper_vws_tb;
+@@ -2498,16 +2713,19 @@
          send_victim({random32()[7:0], random32()});
          write_register(DRAIN_AGE, 32'h1234_ABCD);
          write_register(STORE_LIMIT, 32'hFFFF_F5FF);
@@ -391,7 +461,7 @@ index 96db55f..b58f667 100644
          read_register(8'h7F);
          write_register(8'hFF, 32'h1);
          foreach (opcodes[index]) begin
-@@ -2519,6 +2719,7 @@ module sandpiper_vws_tb;
+@@ -2519,6 +2737,7 @@
          write_register(DRAIN_RUNS, 32'd8);
          write_register(DRAIN_AGE, 32'd1024);
          write_register(STORE_LIMIT, 32'd448);
@@ -399,11 +469,56 @@ index 96db55f..b58f667 100644
          read_register(ERROR_INJECT);
          write_register(ERROR_INJECT, 32'h0);
          wait_answers();
-@@ -3385,6 +3586,370 @@ module sandpiper_vws_tb;
-         final_checks();
+@@ -3294,9 +3513,9 @@
+     // One launch and one capture pulse in each domain
+     task automatic trigger_pair();
+         /*verilator no_inline_task*/
+-        test_trigger = 1'b1;
++        test_trigger_drive = 1'b1;
+         scan_step();
+-        test_trigger = 1'b0;
++        test_trigger_drive = 1'b0;
+         scan_step();
      endtask
  
-+    // ========================================================================
+@@ -3311,13 +3530,13 @@
+         cycles(4);
+         scan_window = 1'b1;
+         scan_step();
+-        test_mode = 1'b1;
++        test_mode_drive = 1'b1;
+         scan_step();
+     endtask
+ 
+     task automatic leave_capture();
+         /*verilator no_inline_task*/
+-        test_mode = 1'b0;
++        test_mode_drive = 1'b0;
+         scan_step(2);
+         scan_window   = 1'b0;
+         extent_manual = 1'b0;
+@@ -3359,7 +3578,7 @@
+         enter_capture();
+         both_requested   = 1'b0;
+         core_assert_time = $realtime;
+-        core_rst_n       = 1'b0;
++        core_rst_n_drive = 1'b0;
+         scan_step();
+         repeat (10)
+             trigger_pair();
+@@ -3367,7 +3586,7 @@
+                 ("reuse_request_ready %b victim_tready %b after ten triggers with core_rst_n low in capture mode",
+                  reuse_request_ready, victim_tready))
+         core_release_time = $realtime;
+-        core_rst_n        = 1'b1;
++        core_rst_n_drive  = 1'b1;
+         scan_step();
+         repeat (2)
+             trigger_pair();
+@@ -3386,6 +3605,370 @@
+     endtask
+ 
+     // ========================================================================
 +    // Test: extent boundary
 +    // ========================================================================
 +
@@ -767,10 +882,23 @@ index 96db55f..b58f667 100644
 +        final_checks();
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Main
      // ========================================================================
-@@ -3453,12 +4018,13 @@ module sandpiper_vws_tb;
+ 
+@@ -3408,9 +3991,9 @@
+                  test_name, seed, core_period, dev_period, dev_phase);
+ 
+         // Functional mode, test inputs at 0
+-        test_mode        = 1'b0;
++        test_mode_drive  = 1'b0;
+         test_scan_enable = 1'b0;
+-        test_trigger     = 1'b0;
++        test_trigger_drive = 1'b0;
+         test_scan_in     = '0;
+         victim_tvalid       = 1'b0;
+         victim_tdata        = '0;
+@@ -3453,12 +4036,13 @@
              error_until[bit_index] = -NEVER;
          bin_count = 8;
          reset_register_model(0.0);
@@ -785,7 +913,7 @@ index 96db55f..b58f667 100644
          class_required[ERROR_CODES] = test_name == "secded";
          class_required[TEST_MODE]   = test_name == "capture";
          class_required[CAPACITY]    = 1'b1;
-@@ -3496,6 +4062,7 @@ module sandpiper_vws_tb;
+@@ -3496,6 +4080,7 @@
              "secded":     test_secded();
              "review":     test_review();
              "capture":    test_capture();
