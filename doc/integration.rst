@@ -11,6 +11,15 @@ edge, takes its clocks, resets and test controls on its west edge, and has
 no pins on the east and south edges. The die is 226.80 x 143.37 um. Routing
 uses M2 to M7, and the supply pins VDD and VSS are straps on M6.
 
+Version 1.1 adds the EXTENT_BOUNDARY register (index 0x10) and reads 0x02
+in IDENT's version byte (interface datasheet, sections 5.3 and 7). Software
+that drives a device which splits commands at an aligned 16-page boundary
+writes 4 to EXTENT_BOUNDARY once after each core_clk reset; the reset value
+of 5 keeps version 1.0's 32-page extents. Nothing else at the ports changes:
+the LEF of version 1.1 equals version 1.0's, the pin order is unchanged, and
+the timing models were built again from version 1.1's final database and
+are committed under handoff/.
+
 The views that the block is handed over with are listed in the following
 table. Each is built by ``make handoff`` from the final database into
 build/handoff. The LEF and the six Liberty models are also committed under
@@ -191,7 +200,8 @@ following table. Minimum delays are 0 ps on every port.
      - 4000
 
 The register behind each port, the cells on its worst path and its slack
-inside the block at SS in func mode are listed in the following table.
+inside the block at SS in func mode, on version 1.1's final database (run
+12), are listed in the following table.
 
 .. include:: port_registers.rst
 

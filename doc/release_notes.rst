@@ -6,7 +6,88 @@
 Sandpiper-VWS release notes
 ===========================
 
-1 Version 1.0
+1 Version 1.1
+=============
+
+Version 1.1 adds the EXTENT_BOUNDARY register (index 0x10, reset 5), which
+narrows every extent to an aligned range of 2^k pages for devices that split
+commands at a smaller boundary, and sets IDENT's version byte to 0x02
+(interface datasheet, sections 5.3 and 7). Ports, pin order, outline,
+clocks, modes, budgets and targets are those of version 1.0.
+
+It was made as an ECO on version 1.0's final database (runs/12_eco_extent_boundary.rst):
+the changed registers' cones, 460 gates, were copied from the new
+synthesis into the routed block, the 193 gates they replaced were swept,
+three scan registers were added on an existing core_clk leaf, and every
+wire was routed again, the 801 changed nets on new guides and the others on
+their kept guides. The frozen check against version 1.0's final database
+passes: pins, pin order, outline and placement unchanged apart from the 193
+listed removals.
+
+Version 1.1 is the block of run 12 (runs/12_eco_extent_boundary.rst). Its
+sign-off run gave SIGNOFF PASS with 30 checks passing. It is **not signed
+off**: the project's own clock check still fails on the core_clk tree stage
+budget, and run 12 started from version 1.0's final database as run 11 built
+it rather than from the clean rebuild that ``make signoff`` makes, which
+was started and stopped at version 1.0's detailed route by the machine's
+out-of-memory handler. The release run on the same database is
+recorded in runs/12_eco_extent_boundary.rst.
+
+1.1 Closed
+----------
+
+The following results hold for version 1.1 (run 12):
+
+* function: bench (eleven runs, the boundary run among them), the reference
+  cases of version 1.1, coverage (99.7 % of lines, 99.1 % of branches by the
+  top-level bench), mutants (28 of 30, 19 of 20), equivalence with version
+  1.1's synthesis, the register matching of the rtl check, crossings, the
+  sign-off command's gate-level simulation on both netlists, the four-state
+  run, the scan shift through all 11 chains and the stand-in's 88 runs.
+* throughput: 1.672, 1.569 and 1.587 core cycles per page at
+  EXTENT_BOUNDARY 5, 4 and 0 (at most 2.0).
+* timing: setup (+21.5 ps at SS) and hold (+6.8 ps at FF) in every mode and
+  corner, slew and capacitance, clock slew (35.7 ps at TT), clock skew
+  (53.9 ps core_clk), insertion delay (348.6 ps core_clk, 260.7 ps dev_clk)
+  and the controller pulses (narrowest phase 48.5 %).
+* layout: routing with no violations, DRC on the drawn windows, LVS as far
+  as the kit allows, macros and grid, static IR drop (0.74 % VDD, 1.09 %
+  VSS), and the frozen check against version 1.0 (pins, pin order, outline
+  and placement).
+* hand-off: every view is built, the LEF equals version 1.0's, the models
+  equal the committed ones, the pin order is unchanged, and the read-back in
+  a test top agrees with the block within 0.5 ps on 8,480 checks.
+* the gate-level trial with the kit's own cell models, which failed version
+  1.0's resets run at 30245.625 ns, passes that run with version 1.1's bench
+  on version 1.0's final netlist. Its cause was the bench (run 12, section
+  5).
+
+1.2 Open
+--------
+
+The open items are listed in the following table, each with its best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Figure in version 1.1
+     - Cause
+   * - core_clk tree and clock gate stage
+     - 230.7 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps
+     - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate; the ECO keeps version 1.0's tree
+   * - clean rebuild by make signoff
+     - not completed; stopped at version 1.0's detailed route
+     - the machine's out-of-memory handler ended the route while other runs shared the machine
+   * - DRC window coverage
+     - 69 of 345 windows in the sign-off run; further seeds in progress
+     - the check draws a fifth of the windows per run
+   * - gate-level trial with the kit's models
+     - resets run passes on version 1.0's final netlist; the other runs and version 1.1's netlists were not run
+     - each run takes about 25 minutes with those models
+
+2 Version 1.0
 =============
 
 Version 1.0 is the block of run 11: a clean checkout of commit c35dbe4
@@ -27,7 +108,7 @@ runs/10_closing_run.rst), which missed hold by 7.8 ps and insertion delay by
 13.7 ps after its ECO stage routed the clock nets again. The flow at this
 version no longer builds either.
 
-1.1 Closed
+2.1 Closed
 ----------
 
 The following results hold for version 1.0 (runs/11_closing_run.rst):
@@ -46,7 +127,7 @@ The following results hold for version 1.0 (runs/11_closing_run.rst):
 * hand-off: every view is built, the LEF and models equal the committed
   ones, and the read-back in a test top agrees with the block within 0.5 ps on 8,480 checks.
 
-1.2 Open
+2.2 Open
 --------
 
 The open items are listed in the following table, each with its best figure.
@@ -65,7 +146,22 @@ The open items are listed in the following table, each with its best figure.
      - 231.9 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps
      - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
 
-2 Rebuilding the views
+2.3 Rebuilding version 1.0
+--------------------------
+
+A clean rebuild of version 1.0 (``make signoff`` on a clean checkout of
+commit 6f24604 with an empty build folder, 8 threads) reproduced run 11's
+figures exactly, but its verdict was SIGNOFF FAIL, not OPEN: the rebuilt
+check passed 9 of 13 views. The four capture models listed core_rst_n's two
+setup_rising timing groups, related to core_clk and dev_clk, in the other
+order than the committed models, with equal values. write_timing_model
+orders a pin's groups differently from one session to the next, so the
+release verdict of version 1.0 cannot be reproduced from its commit. The
+generator sorts each pin's groups from commit 141f15a on (two builds of the
+twelve models are then byte-identical), and version 1.1's models are
+written that way.
+
+3 Rebuilding the views
 ======================
 
 Every view is rebuilt from a checkout by ``make signoff``, which runs

@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something has a record beside this table. The file
 signoff.csv beside it is written by ``signoff run --record`` and holds the
-figures of the last recorded sign-off run (run 11). Timing is
+figures of the last recorded sign-off run (run 12, version 1.1). Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Figures before the clock tree use ideal clocks and estimated
 wires. The runs are listed in the following table.
@@ -124,3 +124,12 @@ wires. The runs are listed in the following table.
      - 0
      - 0 in both routes; sign-off drc passes
      - 81,891 synthesized cells, 32,516 die
+   * - 12 version 1.1, EXTENT_BOUNDARY as an ECO on version 1.0
+     - ae3603d with eco/extent_boundary/rtl.patch
+     - ECO on the final database, GDS and full sign-off
+     - +21.5 (after the ECO route, extracted, flow constraints); +21.5 (sign-off)
+     - 0
+     - +6.8 (FF, every mode)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 463 cells added and 193 removed by the ECO, 32,516 die

@@ -48,6 +48,15 @@ python3 - "$config" > "$build/bench.txt" << 'EOF' || fail "bench description not
 import json, sys, tomllib
 with open(sys.argv[1], "rb") as handle:
     config = tomllib.load(handle)
+# Included files add their tables, the macros among them
+includes = config.get("include", [])
+for path in [includes] if isinstance(includes, str) else includes:
+    with open(path, "rb") as handle:
+        for key, value in tomllib.load(handle).items():
+            if isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = config[key] + value
+            else:
+                config.setdefault(key, value)
 design = json.load(open(config.get("design", "design.json")))
 bench = design["bench"]
 print("top", bench["top"])
