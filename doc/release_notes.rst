@@ -30,8 +30,8 @@ off**: the project's own clock check still fails on the core_clk tree stage
 budget, and run 12 started from version 1.0's final database as run 11 built
 it rather than from the clean rebuild that ``make signoff`` makes, which
 was started and stopped at version 1.0's detailed route by the machine's
-out-of-memory handler. The release run on the same database is
-recorded in runs/12_eco_extent_boundary.rst.
+out-of-memory handler. The release run on the same database gave
+SIGNOFF PASS with 31 checks passing.
 
 1.1 Closed
 ----------
@@ -81,8 +81,8 @@ The open items are listed in the following table, each with its best figure.
      - not completed; stopped at version 1.0's detailed route
      - the machine's out-of-memory handler ended the route while other runs shared the machine
    * - DRC window coverage
-     - 69 of 345 windows in the sign-off run; further seeds in progress
-     - the check draws a fifth of the windows per run
+     - 202 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 4; 143 not judged
+     - the check draws a fifth of the windows per run, at random; further seeds were not run
    * - gate-level trial with the kit's models
      - resets run passes on version 1.0's final netlist; the other runs and version 1.1's netlists were not run
      - each run takes about 25 minutes with those models

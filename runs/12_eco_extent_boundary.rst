@@ -160,7 +160,8 @@ the final netlist equal to version 1.1's synthesized netlist. rtl proved
 12,178 of 14,162 registers equal to the RTL and rests 2,041 compare points
 (the store banks' write data through the SEC-DED encoders among them) on
 20,000 random cycles, as in version 1.0. The release run on the same
-database (``--release``) was started after this record; its verdict is added below when it ends.
+database (``--release``) gave SIGNOFF PASS with 31 checks passing (record
+among them) and antenna, levels and faults not applicable.
 
 The clock tree is version 1.0's apart from the three new sinks on
 clknet_leaf_8_core_clock_tap_12 (13,741 to 13,744 core_clk sinks). The own
@@ -230,5 +231,4 @@ about 25 minutes there.
   unit test of its own beyond the top-level bench and the reference cases.
 * The Murphi models were not run again; the protocol they model is
   unchanged.
-* DRC coverage: the sign-off run judged 69 of the 345 windows; further
-  draws with --seed are being added.
+* DRC coverage: the sign-off run's own draw and four further draws (``signoff run signoff/sandpiper_vws_eco.toml --only drc --seed N``, N = 1 to 4, each with its own --out) all passed with 0 judged markers (stock markers 26,770, 27,191, 25,896, 27,799 and 27,085). The check's reports do not name the windows they judged; each window's GDS was matched to the 10 um grid square that holds its shapes. The five draws judged 202 of the die's 345 windows (69, then 46, 38, 26 and 23 new); the other 143 were not judged, and further seeds were not run for lack of time.
