@@ -21,7 +21,7 @@ fill from commit 1dc9e63, 8 threads), linked into build/flow/db of the
 working checkout with its content stamps. The ECO stages ran from commits
 bfd1af8 (synthesis, cones, patch) and 6559fe7 (route, fill, GDS, views);
 make was told to take version 1.0's database and netlist as built
-(``-o``), since the clean rebuild of them in this session did not finish
+(``-o``), since the clean rebuild of them did not finish
 (section 6). The sign-off run and the own checks ran on commit ac156f2,
 which added only the hand-off models.
 
