@@ -81,8 +81,8 @@ The open items are listed in the following table, each with its best figure.
      - not completed; stopped at version 1.0's detailed route
      - the machine's out-of-memory handler ended the route while other runs shared the machine
    * - DRC window coverage
-     - 202 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 4; 143 not judged
-     - the check draws a fifth of the windows per run, at random; further seeds were not run
+     - 235 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 7; 110 not judged
+     - the check draws a fifth of the windows per run, favouring dense wiring, so each seed adds fewer new windows; further seeds were not run
    * - gate-level trial with the kit's models
      - resets run passes on version 1.0's final netlist; the other runs and version 1.1's netlists were not run
      - each run takes about 25 minutes with those models

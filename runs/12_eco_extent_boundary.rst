@@ -231,4 +231,14 @@ about 25 minutes there.
   unit test of its own beyond the top-level bench and the reference cases.
 * The Murphi models were not run again; the protocol they model is
   unchanged.
-* DRC coverage: the sign-off run's own draw and four further draws (``signoff run signoff/sandpiper_vws_eco.toml --only drc --seed N``, N = 1 to 4, each with its own --out) all passed with 0 judged markers (stock markers 26,770, 27,191, 25,896, 27,799 and 27,085). The check's reports do not name the windows they judged; each window's GDS was matched to the 10 um grid square that holds its shapes. The five draws judged 202 of the die's 345 windows (69, then 46, 38, 26 and 23 new); the other 143 were not judged, and further seeds were not run for lack of time.
+* DRC coverage: the sign-off run's own draw and seven further draws
+  (``signoff run signoff/sandpiper_vws_eco.toml --only drc --seed N``,
+  N = 1 to 7, each with its own --out) all passed with 0 judged markers
+  (stock markers 26,770, then 27,191, 25,896, 27,799, 27,085, 25,992,
+  26,607 and 28,177). The check's reports do not name the windows they
+  judged, and each window GDS keeps the die outline; each window was matched
+  to the 10 um grid square (23 columns by 15 rows) that holds its shapes.
+  The eight draws judged 235 of the die's 345 windows (69, then 46, 38, 26,
+  23, 18, 7 and 8 new). The draw favours windows with more wiring, so the
+  110 that were never judged lie mostly at the west and east ends of the
+  south half and along the die's edges; further seeds were not run.

@@ -21,7 +21,7 @@ The figures below come from run 12, version 1.1: the ECO of commits bfd1af8 and 
 | Insertion budget by stage | controller 90, trunk 100, tree and clock gate 160 ps | core_clk 58.0, 60.0 and 230.7 ps at SS (own clock check; the H-tree counted in the tree); dev_clk 60.3, 85.9, 114.5 ps | core_clk tree stage missed |
 | Controller pulses | two per trigger, phases at least 45 % | two per trigger at SS and FF, narrowest phase 48.5 % (own controller simulation) | met |
 | Global route overflow | none | 0 in the ECO's global route | met |
-| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations; DRC passes (0 judged markers) on every window drawn: 69 of 345 in the sign-off run, 202 of 345 over it and four further seeds | met |
+| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations; DRC passes (0 judged markers) on every window drawn: 69 of 345 in the sign-off run, 235 of 345 over it and seven further seeds | met |
 | Static IR drop | 3 % per rail | 0.74 % VDD, 1.09 % VSS | met |
 | SLVT share | at most 32 % of cells | 3.5 % (3,320 of 93,863) | met |
 | Size | ceiling 100,000 cells; planned size as measured (specification, section 1.2) | 81,891 synthesized cells in version 1.0; the ECO added 463 and removed 193 | met |
@@ -59,7 +59,7 @@ Own checks and their state for run 12, on version 1.1's final block:
 | pin order against the hub order | `make pin-order PIN_DB=build/eco/db/6_final.odb`, `make pin-order-check` | pass; table unchanged from version 1.0 |
 | floorplan and scan targets | `make ci-place` | pass in CI, on version 1.0's placement, which version 1.1 keeps |
 
-Known weaknesses: hold is met by 6.8 ps at FF (8.3 ps in version 1.0), and the core_clk insertion by 1.4 ps. The rtl check proves 12,178 of 14,162 registers and rests 2,041 compare points on 20,000 random cycles, as in version 1.0. Three mutants of the sign-off draw survive because no specified use shows them at the ports (specification, section 10). The sign-off run's DRC judges 69 of the die's 345 windows; with four further draws (`--only drc --seed N`, N = 1 to 4, all passing) 202 windows were judged and 143 were not (runs/12_eco_extent_boundary.rst, section 6). The bench's one-bin run gives 3.122 core cycles per page, above the bound of 2.0, because the run holds the watermark 100 cycles behind every generation (interface datasheet, section 10). The boundary rule is checked at the ports only: when a page's descriptor was read from the store is inferred from victim acceptance and extent output, so a write's window of effect is checked as loosely as those events allow.
+Known weaknesses: hold is met by 6.8 ps at FF (8.3 ps in version 1.0), and the core_clk insertion by 1.4 ps. The rtl check proves 12,178 of 14,162 registers and rests 2,041 compare points on 20,000 random cycles, as in version 1.0. Three mutants of the sign-off draw survive because no specified use shows them at the ports (specification, section 10). The sign-off run's DRC judges 69 of the die's 345 windows; with seven further draws (`--only drc --seed N`, N = 1 to 7, all passing) 235 windows were judged and 110 were not (runs/12_eco_extent_boundary.rst, section 6). The bench's one-bin run gives 3.122 core cycles per page, above the bound of 2.0, because the run holds the watermark 100 cycles behind every generation (interface datasheet, section 10). The boundary rule is checked at the ports only: when a page's descriptor was read from the store is inferred from victim acceptance and extent output, so a write's window of effect is checked as loosely as those events allow.
 
 ## Layout of the repository
 
