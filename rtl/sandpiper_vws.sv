@@ -145,6 +145,7 @@ module sandpiper_vws
     logic [4:0]                  drain_runs;
     logic [15:0]                 drain_age;
     logic [9:0]                  store_limit;
+    logic [2:0]                  extent_boundary;
     logic                        flush;
     logic                        inject_store_armed;
     logic                        inject_runbuf_armed;
@@ -295,6 +296,7 @@ module sandpiper_vws
         .drain_runs              (drain_runs),
         .drain_age               (drain_age),
         .store_limit             (store_limit),
+        .extent_boundary         (extent_boundary),
         .flush                   (flush),
         .inject_store_armed      (inject_store_armed),
         .inject_runbuf_armed     (inject_runbuf_armed),
@@ -414,6 +416,7 @@ module sandpiper_vws
     vws_coalesce coalesce (
         .clock                    (core_clock),
         .reset                    (reset),
+        .extent_boundary          (extent_boundary),
         .page_valid               (page_valid),
         .page_address             (page_address),
         .page_slot                (page_slot),

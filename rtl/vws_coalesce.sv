@@ -7,6 +7,7 @@ module vws_coalesce
 (
     input  logic                       clock,
     input  logic                       reset,
+    input  logic [2:0]                 extent_boundary,
 
     input  logic                       page_valid,
     input  logic [ADDRESS_BITS-1:0]    page_address,
@@ -96,11 +97,23 @@ module vws_coalesce
     assign arrival_good      = store_read_data_valid && !store_read_uncorrectable;
     assign arrival_dropped   = store_read_data_valid && store_read_uncorrectable;
 
-    // A page whose offset in the granule is the last one ends its extent
+    // Offset bits inside the aligned range of the boundary in force
+    logic [GRANULE_SHIFT-1:0] boundary_mask;
+
+    always_comb begin
+        for (int position = 0; position < GRANULE_SHIFT; position++) begin
+            boundary_mask[position] = (extent_boundary > 3'(position));
+        end
+    end
+
+    // A page whose offset in its range is the last one ends its extent
     // whatever follows, so the following page is compared in the offset only.
-    assign arrival_terminal  = (arrival_address[GRANULE_SHIFT-1:0] == '1) || arrival_drain_end;
+    // A page that starts a range never continues one, which ends an extent
+    // under way at a boundary written after its earlier pages arrived.
+    assign arrival_terminal  = ((arrival_address[GRANULE_SHIFT-1:0] | ~boundary_mask) == '1) || arrival_drain_end;
     assign arrival_continues = (arrival_address[ADDRESS_BITS-1:GRANULE_SHIFT] == previous_address[ADDRESS_BITS-1:GRANULE_SHIFT])
-                            && (arrival_address[GRANULE_SHIFT-1:0] == previous_address[GRANULE_SHIFT-1:0] + 1'b1);
+                            && (arrival_address[GRANULE_SHIFT-1:0] == previous_address[GRANULE_SHIFT-1:0] + 1'b1)
+                            && ((arrival_address[GRANULE_SHIFT-1:0] & boundary_mask) != '0);
 
     always_ff @(posedge clock) begin
         if (arrival_good) begin

@@ -20,6 +20,7 @@ module vws_config
     output logic [4:0]    drain_runs,
     output logic [15:0]   drain_age,
     output logic [9:0]    store_limit,
+    output logic [2:0]    extent_boundary,
     output logic          flush,
 
     output logic          inject_store_armed,
@@ -76,8 +77,9 @@ module vws_config
     localparam logic [7:0] INDEX_INFLIGHT_OCCUPANCY     = 8'h0D;
     localparam logic [7:0] INDEX_WATERMARK_LOW          = 8'h0E;
     localparam logic [7:0] INDEX_WATERMARK_HIGH         = 8'h0F;
+    localparam logic [7:0] INDEX_EXTENT_BOUNDARY        = 8'h10;
 
-    localparam logic [31:0] IDENT_VALUE = {16'h5657, 8'(NUM_BINS), 8'h01};
+    localparam logic [31:0] IDENT_VALUE = {16'h5657, 8'(NUM_BINS), 8'h02};
 
     // Bits 2 and 6 of ERROR_STATUS are cleared only by reset
     localparam logic [6:0] ERROR_CLEARABLE = 7'b0111011;
@@ -133,20 +135,23 @@ module vws_config
     logic write_store_limit;
     logic write_error_status;
     logic write_error_inject;
+    logic write_extent_boundary;
     logic write_settings;
 
     assign request_read  = request_opcode == OPCODE_READ;
     assign request_write = request_opcode == OPCODE_WRITE;
     assign request_flush = request_opcode == OPCODE_FLUSH;
 
-    assign register_known    = request_register <= INDEX_WATERMARK_HIGH;
-    assign register_writable = (request_register >= INDEX_DRAIN_RUNS) && (request_register <= INDEX_ERROR_INJECT);
+    assign register_known    = request_register <= INDEX_EXTENT_BOUNDARY;
+    assign register_writable = ((request_register >= INDEX_DRAIN_RUNS) && (request_register <= INDEX_ERROR_INJECT))
+                            || (request_register == INDEX_EXTENT_BOUNDARY);
 
     assign write_drain_runs   = request_valid && request_write && (request_register == INDEX_DRAIN_RUNS);
     assign write_drain_age    = request_valid && request_write && (request_register == INDEX_DRAIN_AGE);
     assign write_store_limit  = request_valid && request_write && (request_register == INDEX_STORE_LIMIT);
     assign write_error_status = request_valid && request_write && (request_register == INDEX_ERROR_STATUS);
     assign write_error_inject = request_valid && request_write && (request_register == INDEX_ERROR_INJECT);
+    assign write_extent_boundary = request_valid && request_write && (request_register == INDEX_EXTENT_BOUNDARY);
     assign write_settings     = write_drain_runs || write_drain_age || write_store_limit || write_error_inject;
 
     // ========================================================================
@@ -185,6 +190,20 @@ module vws_config
                 inject_target <= request_value[1:0];
                 inject_double <= request_value[2];
             end
+        end
+    end
+
+    // ========================================================================
+    // Extent boundary
+    // ========================================================================
+
+    // Off the settings gate, so that its three bits need no gate of their own
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            extent_boundary <= 3'd5;
+        end
+        else if (write_extent_boundary) begin
+            extent_boundary <= request_value[2:0];
         end
     end
 
@@ -400,6 +419,7 @@ module vws_config
             INDEX_INFLIGHT_OCCUPANCY:     register_value = 32'(inflight_occupancy);
             INDEX_WATERMARK_LOW:          register_value = watermark[31:0];
             INDEX_WATERMARK_HIGH:         register_value = watermark[63:32];
+            INDEX_EXTENT_BOUNDARY:        register_value = 32'(extent_boundary);
             default:                      register_value = 32'h0;
         endcase
     end

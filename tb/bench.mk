@@ -11,7 +11,7 @@ BENCH_SOURCES := $(BENCH_RTL) $(wildcard macros/*.sv) $(BENCH_CELLS) tb/sandpipe
 BENCH_BINARY  := $(BENCH_BUILD)/obj/Vsandpiper_vws_tb
 
 # Runs as test:seed, in the order of the plusargs in design.json
-BENCH_RUNS := workload:1 sequential:2 one_bin:3 resets:4 reset_min:5 reuse:6 corners:7 secded:8 review:9 capture:10
+BENCH_RUNS := workload:1 sequential:2 one_bin:3 resets:4 reset_min:5 reuse:6 corners:7 secded:8 review:9 capture:10 boundary:11
 
 BENCH_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN \
                    --top-module sandpiper_vws_tb
