@@ -13,6 +13,7 @@
     "rtl/vws_extent_out.sv",
     "rtl/vws_extent_reader.sv",
     "rtl/vws_inflight.sv",
+    "rtl/vws_joint_reset.sv",
     "rtl/vws_ingress.sv",
     "rtl/vws_merge.sv",
     "rtl/vws_occ.sv",
@@ -75,7 +76,8 @@
       "+test=corners +seed=7",
       "+test=secded +seed=8",
       "+test=review +seed=9",
-      "+test=capture +seed=10"
+      "+test=capture +seed=10",
+      "+test=boundary +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

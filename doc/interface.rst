@@ -296,8 +296,9 @@ holds no closed generation:
 - it holds DRAIN_RUNS written runs of eight victims;
 - DRAIN_AGE core cycles have passed since its first victim;
 - the store holds at least STORE_LIMIT victims;
-- a FLUSH has been received since its last close;
-- the bin is full.
+- the store is full (512 victims held), whatever STORE_LIMIT holds;
+- a FLUSH arrived while it held a victim;
+- all 16 run regions of the bin hold written runs.
 
 An open generation with no victim is never closed. A close takes effect at
 most 8 core cycles after its condition first holds, and the victims inserted
@@ -549,7 +550,7 @@ the following table.
      - the entry is dropped, counted, ERROR_STATUS bit 1; its store slot stays allocated until the next core_clk reset
    * - extent FIFO (page word)
      - corrected, ERROR_STATUS bit 6
-     - the page is sent as read (block address bits 0 and 1 inverted), ERROR_STATUS bit 2
+     - the page is not offered, and no later page is offered until a core_clk reset, ERROR_STATUS bit 2; the recovery after that reset cuts the page's extent before it (section 8.2)
 
 A double error is a fatal condition for the block. The controller is expected
 to read ERROR_STATUS and reset the core_clk domain.
@@ -583,6 +584,10 @@ answered with hold.
    * - both together
      - both low together for 16 cycles of each clock
 
+Resets whose low times do not overlap at the pins are each a reset alone,
+however close together. Resets whose low times overlap are a reset of both
+together and are low together for 16 cycles of each clock.
+
 Both clocks must run during a reset. Each domain has a two-stage reset
 synchronizer and a reset distribution pipeline, and each reset also reaches
 the far side of every crossing through its own synchronizer. The 16-cycle
@@ -596,7 +601,10 @@ and the write side of the extent FIFO, restores the registers, and clears the
 stored watermark. reuse_request_ready is low during it.
 
 The dev side finishes the extent that it had started, if any, and drops the
-rest of the extent FIFO. It keeps, in its own domain, the count of pages
+rest of the extent FIFO. Where reading had stopped at an uncorrectable extent
+FIFO word (section 7), the extent cannot be finished. The dev side then
+offers the pages read before that word and cuts the extent after them,
+without extent_tlast. It keeps, in its own domain, the count of pages
 handed off and not completed, and drops every completion, counting the
 count down, until the count reaches zero. Recovery ends when the count is
 zero and no extent is in progress on the dev side.
@@ -612,7 +620,8 @@ When recovery has ended, no page from before the reset will be handed off.
 The controller then sends again every victim whose extent it has not seen
 handed off, before any new victim, and keeps victims of one address in their
 original order. A dev_clk reset during recovery drops the extent that the dev
-side was finishing, and its victims are among those sent again.
+side was finishing, and its victims are among those sent again, as are the
+victims of an extent cut at an uncorrectable word.
 
 8.3 Reset of dev_clk alone
 --------------------------

@@ -53,6 +53,7 @@ module vws_completion_cdc
     logic [POINTER_BITS-1:0] read_pointer;
     logic [POINTER_BITS-1:0] read_pointer_next;
     logic [POINTER_BITS-1:0] read_gray;
+    logic                    joint_reset;
 
     // ========================================================================
     // Device side
@@ -77,9 +78,18 @@ module vws_completion_cdc
 
     // Cleared only by both resets together. A pointer that jumped while the
     // other side was still running would be read there as a Gray mixture, and
-    // the two resets reach their registers at different times.
+    // the two resets reach their registers at different times. The core side
+    // is still in reset when the joint reset is decided, and follows the
+    // cleared pointer there.
+    vws_joint_reset joint (
+        .clock          (dev_clock),
+        .dev_reset      (dev_reset),
+        .core_reset_dev (core_reset_dev),
+        .joint_reset    (joint_reset)
+    );
+
     always_ff @(posedge dev_clock) begin
-        if (dev_reset && core_reset_dev) begin
+        if (joint_reset) begin
             write_pointer <= '0;
             write_gray <= '0;
         end

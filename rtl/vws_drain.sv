@@ -100,7 +100,11 @@ module vws_drain
             store_threshold <= store_limit;
             store_level <= store_occupancy;
             flush_seen <= flush;
-            store_high <= (store_threshold != '0) & (store_level >= store_threshold);
+            // A full store closes every open generation whatever STORE_LIMIT
+            // holds, since the victim that waits for room holds back every
+            // beat behind it, a FLUSH among them
+            store_high <= ((store_threshold != '0) & (store_level >= store_threshold))
+                          | (store_level >= 10'(SLOTS));
         end
     end
 

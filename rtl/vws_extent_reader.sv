@@ -106,6 +106,11 @@ module vws_extent_reader
     logic                        dropping;
     logic                        dropped;
     logic                        finish_reads;
+    logic                        word_usable;
+    logic                        word_bad;
+    logic                        stopped;
+    logic                        cutting;
+    logic                        joint_reset;
 
     // ========================================================================
     // Written extents from core_clk
@@ -159,13 +164,34 @@ module vws_extent_reader
     // A word is read ahead of knowing where its extent ends. It is kept only
     // if its extent was whole in the FIFO when it was read, otherwise it and
     // the read behind it are dropped and reading starts again from it.
-    assign word_accept = word_valid
+    assign word_usable = word_valid
                          && !dev_reset
                          && (clean ? (word_written != decoded_extents) : finish_reads);
     assign word_flush  = word_valid && !word_accept;
 
+    // A word with an uncorrectable page or frame half is never queued. Reading
+    // stops at it until the drop that ends a core_clk recovery, so its page
+    // and every page behind it stay off the extent stream.
+    assign word_bad    = word_usable && (page_uncorrectable || frame_uncorrectable);
+    assign word_accept = word_usable && !word_bad;
+
+    always_ff @(posedge dev_clock) begin
+        if (dropping) begin
+            stopped <= 1'b0;
+        end
+        else if (word_bad) begin
+            stopped <= 1'b1;
+        end
+    end
+
+    // In recovery an extent stopped at such a word cannot be finished. It is
+    // cut once the pages read before that word have left the port, and
+    // recovery then drops the rest of the FIFO as usual.
+    assign cutting = recovery && stopped && !output_valid && (queue_count == '0);
+
     assign reserved = (QUEUE_BITS+2)'(read_valid) + (QUEUE_BITS+2)'(word_valid) + (QUEUE_BITS+2)'(queue_count);
     assign issue    = !dev_reset
+                      && !stopped
                       && !word_flush
                       && (reserved < (QUEUE_BITS+2)'(QUEUE_DEPTH))
                       && (clean ? (written_extents != decoded_extents) : finish_reads);
@@ -265,10 +291,10 @@ module vws_extent_reader
             uncorrectable_seen <= 1'b0;
         end
         else begin
-            if (word_accept && (page_corrected || frame_corrected)) begin
+            if (word_usable && (page_corrected || frame_corrected)) begin
                 corrected_seen <= 1'b1;
             end
-            if (word_accept && (page_uncorrectable || frame_uncorrectable)) begin
+            if (word_bad) begin
                 uncorrectable_seen <= 1'b1;
             end
         end
@@ -332,7 +358,7 @@ module vws_extent_reader
             if (beat_last) begin
                 open_pages <= '0;
             end
-            else if (dev_reset && !output_valid) begin
+            else if ((dev_reset && !output_valid) || cutting) begin
                 open_pages <= '0;
             end
             else if (beat_taken) begin
@@ -341,9 +367,16 @@ module vws_extent_reader
         end
     end
 
-    // Pages awaiting completion
+    // Pages awaiting completion, cleared only by both resets together
+    vws_joint_reset joint (
+        .clock          (dev_clock),
+        .dev_reset      (dev_reset),
+        .core_reset_dev (core_reset_dev),
+        .joint_reset    (joint_reset)
+    );
+
     always_ff @(posedge dev_clock) begin
-        if (dev_reset && core_reset_dev) begin
+        if (joint_reset) begin
             outstanding_pages <= '0;
         end
         else if (beat_last) begin

@@ -8,12 +8,12 @@ HANDOFF_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 HANDOFF_CELLS    := $(HANDOFF_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 HANDOFF_INFLIGHT := rtl/vws_pkg.sv rtl/vws_inflight.sv rtl/vws_clock_gate.sv
-HANDOFF_FIFO     := rtl/vws_pkg.sv rtl/vws_extent_fifo.sv rtl/vws_extent_reader.sv rtl/vws_sync.sv \
+HANDOFF_FIFO     := rtl/vws_pkg.sv rtl/vws_extent_fifo.sv rtl/vws_extent_reader.sv rtl/vws_joint_reset.sv rtl/vws_sync.sv \
                     rtl/vws_secded_encode.sv rtl/vws_secded_decode.sv rtl/vws_regfile_fifo.sv
 HANDOFF_OUT      := rtl/vws_pkg.sv rtl/vws_extent_out.sv
-HANDOFF_CDC      := rtl/vws_pkg.sv rtl/vws_completion_cdc.sv rtl/vws_sync.sv
+HANDOFF_CDC      := rtl/vws_pkg.sv rtl/vws_completion_cdc.sv rtl/vws_joint_reset.sv rtl/vws_sync.sv
 HANDOFF_ALL      := rtl/vws_pkg.sv rtl/vws_inflight.sv rtl/vws_extent_fifo.sv rtl/vws_extent_reader.sv \
-                    rtl/vws_extent_out.sv rtl/vws_completion_cdc.sv rtl/vws_sync.sv rtl/vws_reset_sync.sv \
+                    rtl/vws_extent_out.sv rtl/vws_completion_cdc.sv rtl/vws_joint_reset.sv rtl/vws_sync.sv rtl/vws_reset_sync.sv \
                     rtl/vws_secded_encode.sv rtl/vws_secded_decode.sv rtl/vws_regfile_fifo.sv rtl/vws_clock_gate.sv
 
 HANDOFF_INFLIGHT_SIM := $(HANDOFF_INFLIGHT) $(HANDOFF_CELLS) $(HANDOFF_TESTS)/tb_vws_inflight.sv

@@ -12,7 +12,7 @@ cells=${HANDOFF_CELLS:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5
 declare -A sources
 sources[inflight]="rtl/vws_pkg.sv rtl/vws_inflight.sv rtl/vws_clock_gate.sv $cells tests/unit/handoff/tb_vws_inflight.sv"
 sources[handoff]="rtl/vws_pkg.sv rtl/vws_inflight.sv rtl/vws_extent_fifo.sv rtl/vws_extent_reader.sv rtl/vws_extent_out.sv
-    rtl/vws_completion_cdc.sv rtl/vws_sync.sv rtl/vws_reset_sync.sv rtl/vws_secded_encode.sv rtl/vws_secded_decode.sv
+    rtl/vws_completion_cdc.sv rtl/vws_joint_reset.sv rtl/vws_sync.sv rtl/vws_reset_sync.sv rtl/vws_secded_encode.sv rtl/vws_secded_decode.sv
     rtl/vws_regfile_fifo.sv rtl/vws_clock_gate.sv macros/fakeregfile_64x64.sv $cells tests/unit/handoff/tb_vws_handoff.sv"
 
 # name, testbench, run arguments joined by commas, file, sed expression.
@@ -30,7 +30,7 @@ faults=(
     "open_pages       handoff   +scenario=sweep,+sweep_first=1,+sweep_last=1 rtl/vws_extent_reader.sv s/else if (dev_reset \&\& !output_valid) begin/else if (dev_reset) begin/"
     "finish_extent    handoff   +scenario=core_reset        rtl/vws_extent_reader.sv      s/assign dropping        = recovery \&\& !extent_open;/assign dropping        = recovery;/"
     "clean_early      handoff   +scenario=core_reset        rtl/vws_extent_reader.sv      s/(outstanding_pages == '0) \&\& (written_extents == '0)/(written_extents == '0)/"
-    "count_dev_reset  handoff   +scenario=mixed             rtl/vws_extent_reader.sv      s/if (dev_reset \&\& core_reset_dev) begin/if (dev_reset) begin/"
+    "count_dev_reset  handoff   +scenario=mixed             rtl/vws_extent_reader.sv      s/if (joint_reset) begin/if (dev_reset) begin/"
     "recovery_cut     handoff   +scenario=core_reset,+seed=4 rtl/vws_extent_out.sv         s/assign cut = recovery \&\& extent_tvalid \&\& extent_tready \&\& extent_tlast;/assign cut = 1'b0;/"
     "valid_in_reset   handoff   +scenario=dev_reset         rtl/vws_extent_out.sv         s/if (dev_reset || cut) begin/if (cut) begin/"
     "written_hold     handoff   +scenario=core_reset,+core_reset_stages=1,+dev_reset_stages=12 rtl/vws_extent_fifo.sv s/assign written_hold = (reset || recovering) \&\& !clean_dropped;/assign written_hold = 1'b0;/"
@@ -39,7 +39,7 @@ faults=(
     "completion_drop  handoff   +scenario=core_reset        rtl/vws_completion_cdc.sv     s/assign write_enable       = completion_taken \&\& !completion_drop;/assign write_enable       = completion_taken;/"
     "crossing_full    handoff   +scenario=traffic           rtl/vws_completion_cdc.sv     s/completion_ready <= committed_entries < (POINTER_BITS+1)'(DEPTH);/completion_ready <= 1'b1;/"
     "crossing_wrap    handoff   +scenario=completion_burst  rtl/vws_completion_cdc.sv     s/(POINTER_BITS+1)'(stored_entries)/(POINTER_BITS+1)'(write_pointer - read_pointer_seen)/"
-    "crossing_reset   handoff   +scenario=sweep,+sweep_last=0,+core_reset_stages=6,+dev_reset_stages=1 rtl/vws_completion_cdc.sv s/if (dev_reset \&\& core_reset_dev) begin/if (core_reset_dev) begin/"
+    "crossing_reset   handoff   +scenario=sweep,+sweep_last=0,+core_reset_stages=6,+dev_reset_stages=1 rtl/vws_completion_cdc.sv s/if (joint_reset) begin/if (core_reset_dev) begin/"
 )
 
 # Names on the command line pick a subset
