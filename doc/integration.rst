@@ -137,10 +137,10 @@ also the reference of the port budgets in section 4.
 3 Resets and test modes
 =======================
 
-core_rst_n and dev_rst_n are asynchronous active-low resets. Each is held low
-for at least 1.25 ns and is synchronized inside the block. The reset lengths,
-the reset of one domain alone and the joint reset are given in the interface
-datasheet (doc/interface.rst, section 8).
+core_rst_n and dev_rst_n are asynchronous active-low resets, synchronized
+inside the block. Each is held low for at least the minimum length of the
+interface datasheet, section 8.1. The reset of one domain alone and the joint
+reset are given in its section 8.
 
 The modes are set by test_mode and test_scan_enable, which the chip test
 controller drives on scan_clk:

@@ -256,14 +256,14 @@ in the following table. Bits not listed are ignored.
 
 Configuration beats are processed in stream order with the victims. Every
 configuration beat gets exactly one status answer, and answers leave in the
-order of their beats. While an answer waits on status_tready, the next
-configuration beat waits at the head of ingress (section 3.3).
+order of their beats.
 
 FLUSH asks every bin to close its open generation. A flush applies to every
 victim accepted before it. A bin that holds a closed generation when the
 flush arrives closes its open generation as soon as the closed one has been
-drained. The answer is sent when the flush has been registered, and does not
-wait for the drains.
+drained. A flush has no effect on a bin whose open generation is empty when
+it arrives. The answer is sent when the flush has been registered, and does
+not wait for the drains.
 
 A WRITE to a drain threshold takes effect for every close decision after the
 answer is sent. A WRITE to EXTENT_BOUNDARY takes effect as section 5.3 gives.
@@ -274,17 +274,14 @@ answer is sent. A WRITE to EXTENT_BOUNDARY takes effect as section 5.3 gives.
 victim_tready is low while core_clk logic is in reset and during the
 recovery that follows a core_clk reset (section 8.2). Ingress holds up to
 four beats in its pipeline. A victim waits at the head of ingress, in stream
-order, when the store is full (512 victims held) or when its bin is full, and
-a configuration beat waits there while an earlier answer waits on
-status_tready. The beats behind a waiting beat fill the pipeline, so at most
+order, when the store is full (512 victims held). A victim waits when its bin
+has no free region for its sorter's contents with that victim. The beats behind a waiting beat fill the pipeline, so at most
 three more beats are accepted before victim_tready falls. A malformed beat is
 dropped when it is decoded and takes no place in the pipeline, so it is not
 counted among the three. After a
 configuration beat is accepted, victim_tready stays low until its answer has
-been accepted on the status stream. A bin is full
-when each of its 16 run regions holds a written run or is reserved for the
-contents of its sorter. A full bin holds at most 128 victims, fewer when
-earlier closes have left partial runs.
+been accepted on the status stream. A bin holds at most 128 victims, fewer
+when earlier closes have left partial runs.
 
 3.4 Generations
 ---------------
@@ -375,13 +372,16 @@ boundary setting held in EXTENT_BOUNDARY (section 5.3). At the reset value
 of 5 the range is the 32-page granule. extent_tlast is high on its last
 page. A page is handed off when the beat that carries
 extent_tlast of its extent is accepted. The hub discards an extent cut by a
-reset before its extent_tlast.
+reset before its extent_tlast. extent_tvalid stays high from the first page
+of an extent to its last, except while the dev side finishes an extent during
+a core_clk reset and after an uncorrectable extent FIFO word (section 7).
 
 5.2 Completion
 --------------
 
 The device returns completion_tag equal to bits [62:56] of the page beat once
-it has written the page. A completion clears the in-flight entry with the same
+it has written the page. The device completes a page only after its
+hand-off. A completion clears the in-flight entry with the same
 index and generation. A completion that matches no valid entry is dropped,
 STRAY_COMPLETION_COUNT is incremented and ERROR_STATUS bit 5 is set.
 completion_ready is high outside dev_clk reset while the completion crossing,
@@ -394,8 +394,8 @@ completion_ready fall for about one cycle in five.
 
 EXTENT_BOUNDARY holds k, and the aligned range of a page is the 2^k pages
 that share its block address bits [39:k]. The values 6 and 7 act as 5, and
-k = 0 makes every page an extent of its own. A page ends its extent when the
-next page's address is not its address plus one, when its address is the
+k = 0 makes every page an extent of its own. A page ends its extent only when
+the next page's address is not its address plus one, when its address is the
 last of its aligned range, when the next page's address is the first of its
 aligned range, or at the end of a drain.
 
@@ -421,7 +421,8 @@ watermark_valid is high and keeps the highest value seen. A lower value is
 ignored and sets ERROR_STATUS bit 4. A core_clk reset sets the stored
 watermark to 0, and it is loaded again from the port in the first cycles
 after the reset. A page whose LSN is above every watermark value that the
-block has sampled is never handed off.
+block has sampled is never handed off. The stored watermark is 0 until the
+first sample, so a page of LSN 0 can be handed off before it.
 
 7 Registers
 ===========
@@ -494,7 +495,7 @@ Counters count in the core_clk domain, and the saturating ones stop at
      - VICTIM_COUNT
      - RO
      - 0
-     - [31:0] victims accepted, wrapping
+     - [31:0] victims accepted, malformed beats not counted, wrapping
    * - 0x0B
      - EXTENT_COUNT
      - RO
@@ -613,8 +614,7 @@ Until recovery ends, victim_tready stays low, every reuse request is
 answered with hold, and no in-flight entry is allocated. A completion from
 before the reset can therefore never clear a newer entry. Completions that
 were inside the completion crossing when the reset came are discarded and are
-not counted as stray. A reuse request accepted before the reset may go
-unanswered, and the controller asks again.
+not counted as stray.
 
 When recovery has ended, no page from before the reset will be handed off.
 The controller then sends again every victim whose extent it has not seen

@@ -238,7 +238,8 @@ scan_clk   10.0 ns   none (no reset synchronizer)         not applicable
 =========  ========  ===================================  ======================================
 
 A reset that crosses to the other domain must meet the row of both clocks, so
-core_rst_n and dev_rst_n are held low for at least 1.25 ns.
+the synchronizers alone need core_rst_n and dev_rst_n low for 1.25 ns. The
+reset lengths are given in section 8.1 of the interface datasheet.
 
 5 Clock gates and synchronizers
 ===============================
@@ -252,5 +253,8 @@ pulse gate of the controller ties it low.
 Every level crossing uses ``vws_sync``, two rising-edge flip-flops
 (``first_stage``, ``second_stage``) per bit without reset. The output follows
 the input after two or three rising edges, and each bit is synchronized on its
-own, so a multi-bit value crosses only Gray-coded or held stable. Scan chains
+own, so a multi-bit value crosses only Gray-coded or held stable. The extent
+FIFO's counts of extents written and handed off (``written_gray``,
+``handed_gray``) step by one, except a jump to zero while the far side is in
+recovery and tests it only for zero. Scan chains
 never end on a ``first_stage`` flip-flop.

@@ -110,7 +110,7 @@ reason = "the result field holds codes 0x00 to 0x03 only, so its upper six bits 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["extent_fifo.written_gray", "extent_fifo.reader.handed_gray"]
-reason = "Gray-coded counts of extents written and handed off, which step by one"
+reason = "Gray-coded counts of extents written and handed off, which step by one, except a jump to zero while the far side is in recovery and tests it only for zero"
 
 [[crossing]]
 scheme = "synchroniser"
