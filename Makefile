@@ -26,7 +26,6 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/occ.mk
 include scripts/gatesim.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -39,9 +38,9 @@ ci: unit signoff-function ci-place pin-order-check signoff-early
 
 unit: model-test unit-infra unit-front unit-sched unit-handoff
 
-# Function group of the sign-off on version 1.1's RTL and benches, with
-# coverage and mutants
-signoff-function: eco-function
+# Function group of the sign-off, with coverage and mutants
+signoff-function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Constraints and taps on the placed, stitched database
 signoff-early: ci-place
@@ -51,23 +50,22 @@ signoff-early: ci-place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Version 1.0's final database from its own sources, the ECO of version 1.1
-# on it, its GDS and hand-off views, then the sign-off command and the
-# project's own checks. Every step runs, and the target fails if any did.
+# Synthesis to GDS, the hand-off views, then the sign-off command and the
+# project's own checks on the final block. Every step runs, and the target
+# fails if any did.
 SIGNOFF_OUT := build/signoff/full
 
-signoff: eco-gds eco-handoff
+signoff: gds handoff
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || status=1; \
 	tail -n 40 build/signoff/full.log; \
-	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_DB)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_DB)/6_final.odb SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DB)/6_final.odb CLOCK_SPEF=$(ECO_DB)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory occ-sim OCC_DB=$(ECO_DB)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory gatesim-standin CONFIG=$(ECO_CONFIG) GATESIM_SYNTH=$(ECO_NETLIST) \
-	  GATESIM_FINAL=$(ECO_DB)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=build/flow/db/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=build/flow/db/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory occ-sim OCC_DB=build/flow/db/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory gatesim-standin || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 clean:

@@ -174,10 +174,10 @@ following table.
      - core_reset_dev
    * - count of pages handed off and not completed
      - dev_clk
-     - dev reset and core_reset_dev together
+     - joint reset (dev reset and core_reset_dev high together for eight dev cycles)
    * - completion crossing, both sides
      - dev_clk and core_clk
-     - dev reset and core_reset_dev together; during a core reset alone the read side empties the crossing by following the write pointer
+     - joint reset; during a core reset alone the read side empties the crossing by following the write pointer
    * - extent stream slice, uncommitted read position
      - dev_clk
      - dev reset
@@ -188,6 +188,14 @@ following table.
 The two reset pipelines of a domain pair must stay within about 3 ns of each
 other, so that a reset of both domains together reaches the dev side count
 and the core side in the same window. Both pipelines have two stages.
+
+A reset asserts the pipelines two edges after its input falls and releases
+them four to five edges after it rises, so resets that do not overlap at the
+pins can keep dev reset and core_reset_dev high together for up to three dev
+cycles. ``vws_joint_reset`` therefore counts a joint reset only after eight
+cycles high together. A reset of both domains together keeps them high
+together for at least 16 cycles, and the core side is still in reset when
+the completion write pointer is cleared, so it follows the cleared pointer.
 
 The minimum reset length is 16 cycles of every clock that a reset must clear.
 Assertion reaches the pipelines at once, and the two pipeline stages and the
@@ -251,6 +259,9 @@ listed in the following table, with the registers that set them.
      - STORE_LIMIT
      - 448
    * - a FLUSH beat (every bin)
+     - none
+     -
+   * - the store is full, 512 victims (every bin)
      - none
      -
 
@@ -329,7 +340,10 @@ extent only when a whole one is available, finds its end from the stored last
 bit, and counts extents handed off, which it crosses back. The core side keeps
 its own record of extent lengths, so that it knows how many words each
 handed-off extent frees. The dev side therefore sees only whole extents, and
-the FIFO frees words only at hand-off.
+the FIFO frees words only at hand-off. A word whose page or frame half is
+uncorrectable is not queued, and the reader stops at it until the drop at
+the end of a core_clk recovery. In that recovery the pages read before it
+leave the port and the extent is cut after them.
 
 The SEC-DED code of every memory is the extended Hamming code of the same
 case study (section 3.3), with an overall parity bit, in a systematic layout

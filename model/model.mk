@@ -5,35 +5,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 CASE_BINS    ?= 6
-CASE_VERSION ?= 1.0
 CASE_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CASE_PERIOD  := 1.25
 CASE_LIMIT   := 60
 
-# One line per bench run, the same plusargs as the sign-off configuration of
-# the release. Version 1.1 is the ECO's patched copy of the sources.
-ifeq ($(CASE_VERSION),1.1)
-CASE_DESIGN  := eco/extent_boundary/design.json
-CASE_BENCH   := build/eco/src/tb/vws_case_tb.sv
-CASE_SOURCES := eco-src
-CASE_BUILD   := build/eco/cases
-CASE_RUNS    := \
+# One line per bench run, the same plusargs as the sign-off configuration
+CASE_BUILD := build/cases
+CASE_RUNS  := \
   +cases=sequential_granules,equal_address~+seed=1 \
   +cases=random_bins,store_limit~+seed=2~+gaps=20~+backpressure=20 \
   +cases=configuration_v1_1,malformed_beats,error_inject,watermark_hold,stalled_victim_v1_1,full_bin~+seed=3~+gaps=10~+backpressure=40 \
   +cases=extent_boundary,sequential_granules~+seed=4~+gaps=20~+backpressure=30
-else ifeq ($(CASE_VERSION),1.0)
-CASE_DESIGN  := design.json
-CASE_BENCH   := tb/vws_case_tb.sv
-CASE_SOURCES :=
-CASE_BUILD   := build/cases
-CASE_RUNS    := \
-  +cases=sequential_granules,equal_address~+seed=1 \
-  +cases=random_bins,store_limit~+seed=2~+gaps=20~+backpressure=20 \
-  +cases=configuration,malformed_beats,error_inject,watermark_hold,stalled_victim,full_bin~+seed=3~+gaps=10~+backpressure=40
-else
-$(error CASE_VERSION must be 1.0 or 1.1)
-endif
 
 CASE_VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module vws_case_tb
 
@@ -54,12 +36,12 @@ model-test:
 # ----------------------------------------------------------------------------
 
 # A run passes only when its last line is BENCH PASS
-case-bench: $(CASE_SOURCES)
+case-bench:
 	mkdir -p $(CASE_BUILD)
 	test -f $(CASE_CELLS)
-	python3 model/make_cases.py --bins $(CASE_BINS) --version $(CASE_VERSION) --check
+	python3 model/make_cases.py --bins $(CASE_BINS) --version 1.1 --check
 	verilator $(CASE_VERILATOR_FLAGS) -Mdir $(CASE_BUILD)/obj \
-	    $(CASE_BENCH) $$(python3 -c 'import json; print(" ".join(json.load(open("$(CASE_DESIGN)"))["files"]))') \
+	    tb/vws_case_tb.sv $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	    macros/*.sv $(CASE_CELLS) > $(CASE_BUILD)/build.log 2>&1 || (tail -30 $(CASE_BUILD)/build.log && false)
 	@status=0; number=0; \
 	for run in $(CASE_RUNS); do \

@@ -562,8 +562,8 @@ class Model:
             if not needed:
                 break
             self.sync(needed, line)
-        if self.store + 1 > STORE_SLOTS:
-            raise CaseError(line, "the case overfills the store")
+        if self.store + 1 >= STORE_SLOTS:
+            raise CaseError(line, "the case fills the store, which closes every open generation at a time that the model does not follow")
 
         behind = step is not None
         if not behind:

@@ -19,7 +19,8 @@ top      = "vws_case_tb"
 files    = ["tb/vws_case_tb.sv"]
 plusargs = ["+cases=sequential_granules,equal_address +seed=1",
             "+cases=random_bins,store_limit +seed=2 +gaps=20 +backpressure=20",
-            "+cases=configuration,malformed_beats,error_inject,watermark_hold,stalled_victim,full_bin +seed=3 +gaps=10 +backpressure=40"]
+            "+cases=configuration_v1_1,malformed_beats,error_inject,watermark_hold,stalled_victim_v1_1,full_bin +seed=3 +gaps=10 +backpressure=40",
+            "+cases=extent_boundary,sequential_granules +seed=4 +gaps=20 +backpressure=30"]
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views, equal to the views just built

@@ -549,7 +549,7 @@ module tb_vws_sched;
                            && (generation_victims[b] >= RUN_LENGTH * int'(drain_runs));
                 age_rule   = (drain_age != '0) && (generation_first[b] >= 0)
                            && (cycle - generation_first[b] >= int'(drain_age));
-                store_rule = (store_limit != '0) && (slots_used >= int'(store_limit));
+                store_rule = ((store_limit != '0) && (slots_used >= int'(store_limit))) || (slots_used >= SLOTS);
                 condition  = !generation_held[b] && (generation_victims[b] > 0)
                            && (runs_rule || age_rule || store_rule || flush_wanted[b]
                                || generation_victims[b] >= FULL_VICTIMS);
