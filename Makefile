@@ -8,7 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/sandpiper_vws.toml
 
-.PHONY: all test ci unit signoff-function signoff-early signoff clean
+.PHONY: all test ci unit signoff-function bench-bins signoff-early signoff clean
 
 all: test
 
@@ -34,13 +34,17 @@ include scripts/gatesim.mk
 # The README's test command, and what CI runs
 test: ci
 
-ci: unit signoff-function ci-place pin-order-check signoff-early
+ci: unit signoff-function bench-bins ci-place pin-order-check signoff-early
 
 unit: model-test unit-infra unit-front unit-sched unit-handoff
 
 # Function group of the sign-off, with coverage and mutants
 signoff-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# Bench runs of the defect repairs at ten bins, the top of the bin range
+bench-bins:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-bins
 
 # Constraints and taps on the placed, stitched database
 signoff-early: ci-place

@@ -77,7 +77,8 @@
       "+test=secded +seed=8",
       "+test=review +seed=9",
       "+test=capture +seed=10",
-      "+test=boundary +seed=11"
+      "+test=boundary +seed=11",
+      "+test=reset_spacing +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -322,7 +322,6 @@ module sandpiper_vws_tb;
     logic [6:0]  victim_tag      [VICTIM_LIMIT];
     int          previous_copy   [VICTIM_LIMIT];
     int          victim_extent   [VICTIM_LIMIT];
-    bit          address_flipped [VICTIM_LIMIT];
     bit          may_drop        [VICTIM_LIMIT];
     int          boundary_low    [VICTIM_LIMIT];
     int          victim_window   [VICTIM_LIMIT];
@@ -359,7 +358,6 @@ module sandpiper_vws_tb;
         victim_tag[vid]      = '0;
         previous_copy[vid]   = -1;
         victim_extent[vid]   = -1;
-        address_flipped[vid] = 1'b0;
         may_drop[vid]        = 1'b0;
         boundary_low[vid]    = 0;
         victim_window[vid]   = -1;
@@ -688,6 +686,10 @@ module sandpiper_vws_tb;
     bit           extent_manual;
     bit           extent_manual_ready;
 
+    // Set from the stop at an uncorrectable extent FIFO word until the
+    // recovery that cuts its extent
+    bit           stream_stopped;
+
     // Last page on the extent stream and the history indices that it may
     // have taken
     bit           track_valid;
@@ -776,6 +778,9 @@ module sandpiper_vws_tb;
     endfunction
 
     function automatic void recovery_over(real now);
+        if (stream_stopped && extent_open && !reset_both)
+            drop_open_extent();
+        stream_stopped = 1'b0;
         `EXPECT(RECOVERY, old_open == 0,
                 ("victim_tready high while %0d pages from before the reset are not completed", old_open))
         if (reset_both)
@@ -1556,14 +1561,7 @@ module sandpiper_vws_tb;
             return;
         end
         if (extent_open && recovery_pending && !reset_both) begin
-            foreach (extent_pages[index]) begin
-                victim_state[extent_pages[index]] = ACCEPTED;
-                seen_time[extent_pages[index]]    = NEVER;
-                old_open--;
-            end
-            extent_open = 1'b0;
-            extent_pages.delete();
-            extent_beats.delete();
+            drop_open_extent();
             return;
         end
         if (extent_open) begin
@@ -1579,6 +1577,19 @@ module sandpiper_vws_tb;
         end
         else if (resend_expected)
             resend_index = 0;
+    endfunction
+
+    // The hub discards an extent cut before its extent_tlast, so its pages
+    // wait again to be sent by the controller after recovery
+    function automatic void drop_open_extent();
+        foreach (extent_pages[index]) begin
+            victim_state[extent_pages[index]] = ACCEPTED;
+            seen_time[extent_pages[index]]    = NEVER;
+            old_open--;
+        end
+        extent_open = 1'b0;
+        extent_pages.delete();
+        extent_beats.delete();
     endfunction
 
     function automatic void extent_side(real now);
@@ -1719,6 +1730,8 @@ module sandpiper_vws_tb;
         tag     = beat[62:56];
         last_seen_time = now;
         `EXPECT(BEAT_FIELDS, beat[127:63] == '0, ("page beat %h has bits above 62 set", beat[127:0]))
+        if (stream_stopped)
+            `EXPECT(ERROR_CODES, 1'b0, ("page %h offered while an uncorrectable extent FIFO word holds the stream", address))
 
         // Resend of an extent cut by a dev_clk reset
         if (resend_expected && resend_index < prefix_beats.size()) begin
@@ -1748,11 +1761,8 @@ module sandpiper_vws_tb;
             return;
         end
         true_address = victim_address[vid];
-        `EXPECT(ORIGIN, address == true_address || (address_flipped[vid] && address == (true_address ^ 40'h3)),
+        `EXPECT(ORIGIN, address == true_address,
                 ("page of frame %h carries address %h, the victim had %h", frame, address, true_address))
-        if (address_flipped[vid])
-            `EXPECT(ERROR_CODES, address == (true_address ^ 40'h3),
-                    ("page after a double error in the extent FIFO arrived as %h, expected %h", address, true_address ^ 40'h3))
 
         // Start of an extent
         if (!extent_open) begin
@@ -2052,6 +2062,20 @@ module sandpiper_vws_tb;
             end
         end
         check(LIVENESS, 1'b1);
+    endtask
+
+    // Returns once no page has been offered for the given number of cycles
+    task automatic wait_pages_settled(int quiet);
+        /*verilator no_inline_task*/
+        int waited;
+        int last_count;
+        waited = 0;
+        last_count = -1;
+        while (waited < quiet) begin
+            cycles(20);
+            waited = pages_seen == last_count ? waited + 20 : 0;
+            last_count = pages_seen;
+        end
     endtask
 
     // Make every LSN sent so far durable, close every generation and wait
@@ -2643,6 +2667,96 @@ module sandpiper_vws_tb;
     endtask
 
     // ========================================================================
+    // Test: resets close together
+    // ========================================================================
+
+    // The device offers nothing here and the crossing is empty, so once
+    // completion_ready has risen after a dev_clk reset it must stay high
+    task automatic watch_completion_ready(int count);
+        /*verilator no_inline_task*/
+        bit risen;
+        risen = 1'b0;
+        repeat (count) begin
+            @(posedge dev_clk);
+            if (completion_ready)
+                risen = 1'b1;
+            else if (risen)
+                `EXPECT(RESET_PORTS, 1'b0, ("completion_ready fell %0.3f ns after dev_rst_n rose, with the completion crossing empty",
+                                            $realtime - last_dev_release))
+        end
+    endtask
+
+    // Two resets alone of the minimum length, the second falling a given time
+    // after the first rises, while the device holds pages. The dev side keeps
+    // its count, so recovery must wait for those pages.
+    task automatic spaced_resets(int first_kind, real delay);
+        /*verilator no_inline_task*/
+        logic [34:0] granule;
+        int          second_kind;
+        int          pages;
+        real         length;
+        drain_all("spaced resets start");
+
+        // Pages held by the device
+        completions_paused = 1'b1;
+        granule = granule_in_bin(random_range(0, bin_count - 1));
+        pages = random_range(2, 12);
+        for (int page = 0; page < pages; page++)
+            send_victim({granule, 5'(20 - page)});
+        watermark_value = next_lsn;
+        queue_config(FLUSH, 8'h00, 32'h0);
+        while (device_vids.size() < pages)
+            @(posedge dev_clk);
+
+        // Resets that do not overlap
+        length = 16 * core_period;
+        second_kind = first_kind == RESET_CORE ? RESET_DEV : RESET_CORE;
+        #(real'(random_range(1, 999)) / 1000.0 * core_period);
+        fork
+            apply_reset(first_kind, length);
+            begin
+                #(length + delay);
+                apply_reset(second_kind, length);
+            end
+            begin
+                #(first_kind == RESET_DEV ? length : 2.0 * length + delay);
+                watch_completion_ready(48);
+            end
+        join
+
+        // Held well past the point at which a reset of both would recover
+        cycles(200);
+        completions_paused = 1'b0;
+        wait_recovery();
+
+        // New traffic after recovery
+        for (int index = 0; index < 8; index++)
+            send_victim({granule_in_bin(random_range(0, bin_count - 1)), 5'(random_range(0, 31))});
+        drain_all("spaced resets end");
+        read_register(STRAY_COUNT);
+        read_register(INFLIGHT_OCCUPANCY);
+        read_register(ERROR_STATUS);
+        wait_answers();
+    endtask
+
+    // The second reset falls at each half dev cycle up to 8 dev cycles after
+    // the first rises. The first step is 1 ps late, because two edges in one
+    // time step have no order.
+    task automatic test_reset_spacing();
+        /*verilator no_inline_task*/
+        real delay;
+        reuse_percent        = 100;
+        extent_ready_percent = 70;
+        status_ready_percent = 70;
+        for (int step = 0; step <= 16; step++) begin
+            delay = step == 0 ? 0.001 : 0.5 * step * dev_period;
+            spaced_resets(RESET_CORE, delay);
+            spaced_resets(RESET_DEV, delay);
+        end
+        final_checks();
+    endtask
+
+    // ========================================================================
     // Test: reuse checks
     // ========================================================================
 
@@ -2954,10 +3068,71 @@ module sandpiper_vws_tb;
         drain_all("full bin");
     endtask
 
+    // A little more than the store holds, to one bin after another or to
+    // every bin in turn, with close rules that the batch never meets. The
+    // full store alone closes the generations, and nothing leaves before.
+    task automatic full_store_close(logic [31:0] drain_runs, logic [31:0] store_limit, bit interleave);
+        /*verilator no_inline_task*/
+        int  per_bin;
+        int  first;
+        int  bin;
+        real first_seen;
+        drain_all("full store close start");
+
+        // Close rules out of reach
+        watermark_mode  = WATERMARK_FIXED;
+        watermark_value = next_lsn + 64'd100000;
+        write_register(DRAIN_RUNS, drain_runs);
+        write_register(DRAIN_AGE, 32'd0);
+        write_register(STORE_LIMIT, store_limit);
+        wait_answers();
+
+        // Batch and FLUSH
+        per_bin = 512 / bin_count + 2;
+        first = victim_total;
+        for (int index = 0; index < per_bin * bin_count; index++) begin
+            bin = interleave ? index % bin_count : index / per_bin;
+            send_victim({granule_in_bin(bin), 5'(random_range(0, 31))});
+        end
+        queue_config(FLUSH, 8'h00, 32'h0);
+        wait_stream();
+        wait_answers();
+        wait_quiet("full store close");
+
+        // Nothing left before the store was full
+        first_seen = NEVER;
+        for (int vid = first; vid < victim_total; vid++)
+            if (seen_time[vid] < first_seen)
+                first_seen = seen_time[vid];
+        `EXPECT(DRAIN_RULES, first_seen >= accept_time[first + 511],
+                ("DRAIN_RUNS %0d STORE_LIMIT %0d: first page left at %0.3f ns, before the 512th victim was accepted at %0.3f ns",
+                 drain_runs, store_limit, first_seen, accept_time[first + 511]))
+        read_register(STORE_OCCUPANCY);
+        read_register(VICTIM_COUNT);
+        wait_answers();
+        next_lsn = watermark_value + 64'd1;
+    endtask
+
+    // DRAIN_RUNS at 0, above 16, and between the runs that a bin reaches and
+    // 16; STORE_LIMIT at 0 and above the store size
+    task automatic full_store_cases();
+        /*verilator no_inline_task*/
+        int unmet_runs;
+        unmet_runs = (512 / bin_count + 2) / 8 + 1;
+        if (unmet_runs < 8)
+            unmet_runs = 8;
+        full_store_close(32'd0, 32'd0, 1'b0);
+        full_store_close(32'd17, 32'd1023, 1'b0);
+        full_store_close(32'(unmet_runs), 32'd513, 1'b0);
+        full_store_close(32'd31, 32'd0, 1'b1);
+        write_register(DRAIN_RUNS, 32'd8);
+        write_register(DRAIN_AGE, 32'd1024);
+        write_register(STORE_LIMIT, 32'd448);
+        wait_answers();
+    endtask
+
     task automatic full_inflight_table();
         /*verilator no_inline_task*/
-        int waited;
-        int last_count;
         completions_paused = 1'b1;
         watermark_mode = WATERMARK_FIXED;
         watermark_value = next_lsn + 64'd1000;
@@ -2965,13 +3140,7 @@ module sandpiper_vws_tb;
             send_victim({random32()[7:0], random32()});
         queue_config(FLUSH, 8'h00, 32'h0);
         wait_stream();
-        waited = 0;
-        last_count = -1;
-        while (waited < 600) begin
-            cycles(20);
-            waited = pages_seen == last_count ? waited + 20 : 0;
-            last_count = pages_seen;
-        end
+        wait_pages_settled(600);
         `EXPECT(CAPACITY, current_open == 64, ("%0d pages in flight with completions held back, expected 64", current_open))
         read_register(INFLIGHT_OCCUPANCY);
         wait_answers();
@@ -3093,11 +3262,25 @@ module sandpiper_vws_tb;
         drain_rule_checks();
         equal_addresses();
         full_store_and_bin();
+        full_store_cases();
         full_inflight_table();
         watermark_backwards();
         stray_completions();
         malformed_beats();
         status_backpressure();
+        final_checks();
+    endtask
+
+    // ========================================================================
+    // Test: full store
+    // ========================================================================
+
+    task automatic test_full_store();
+        /*verilator no_inline_task*/
+        extent_ready_percent = 80;
+        status_ready_percent = 80;
+        reuse_percent        = 30;
+        full_store_cases();
         final_checks();
     endtask
 
@@ -3109,6 +3292,7 @@ module sandpiper_vws_tb;
         /*verilator no_inline_task*/
         int first;
         int dropped;
+        int offered;
         drain_all("before injection");
         write_register(ERROR_INJECT, {28'd0, 1'b1, double_error, 2'(target)});
         wait_answers();
@@ -3119,12 +3303,9 @@ module sandpiper_vws_tb;
         end
         else
             send_victim({granule_in_bin(2), 5'd12});
-        for (int vid = first; vid < victim_total; vid++) begin
-            if (double_error && target != TARGET_FIFO)
+        if (double_error && target != TARGET_FIFO)
+            for (int vid = first; vid < victim_total; vid++)
                 may_drop[vid] = 1'b1;
-            if (double_error && target == TARGET_FIFO)
-                address_flipped[vid] = 1'b1;
-        end
         if (target == TARGET_RUN_BUFFER && double_error)
             stuck_slots = 1;
         if (target == TARGET_FIFO)
@@ -3136,6 +3317,22 @@ module sandpiper_vws_tb;
         else
             corrected_high++;
         drop_allowance = double_error && target != TARGET_FIFO ? 1 : 0;
+
+        // The lone page must never be offered
+        if (double_error && target == TARGET_FIFO) begin
+            watermark_value = next_lsn;
+            queue_config(FLUSH, 8'h00, 32'h0);
+            wait_answers();
+            lost_fifo_word(first, victim_total - 1, offered);
+            `EXPECT(ERROR_CODES, offered == 0,
+                    ("%0d pages offered after a double error in the extent FIFO word of a lone victim", offered))
+            read_register(ERROR_STATUS);
+            read_register(ERROR_INJECT);
+            read_register(STORE_OCCUPANCY);
+            wait_answers();
+            return;
+        end
+
         drain_all("after injection");
         cycles(400);
         wait_quiet("after injection");
@@ -3178,8 +3375,74 @@ module sandpiper_vws_tb;
         drop_allowance = 0;
     endtask
 
+    // Gives the number of the victims offered before the stream stopped. If
+    // the injection missed them all are offered, and ERROR_STATUS bit 2 must
+    // then stay clear.
+    task automatic lost_fifo_word(int first, int last, output int offered);
+        /*verilator no_inline_task*/
+        int count;
+        int handed;
+        count = last - first + 1;
+
+        // Stop at the lost word
+        wait_pages_settled(400);
+        offered = seen_count(first, last);
+        if (offered < count) begin
+            error_settle(FIFO_ERROR_BIT, $realtime);
+            stream_stopped = 1'b1;
+        end
+        else begin
+            error_must[FIFO_ERROR_BIT] = NEVER;
+            error_may[FIFO_ERROR_BIT]  = NEVER;
+        end
+        read_register(ERROR_STATUS);
+        read_register(EXTENT_COUNT);
+        wait_answers();
+
+        // Reset, cut and resend
+        random_reset(RESET_CORE, 20 * core_period);
+        drain_all("after the lost word");
+        handed = 0;
+        for (int vid = first; vid < victim_total; vid++) begin
+            if (handed_time[vid] < NEVER)
+                handed++;
+            `EXPECT(EXACTLY_ONCE, victim_state[vid] == COMPLETED || (victim_state[vid] == DEAD && handed_time[vid] >= NEVER),
+                    ("victim %0d (address %h) ended in state %0d after a lost extent FIFO word", vid, victim_address[vid],
+                     victim_state[vid]))
+        end
+        `EXPECT(EXACTLY_ONCE, handed == count,
+                ("%0d pages handed off for %0d victims around a lost extent FIFO word", handed, count))
+    endtask
+
+    // The injection is armed a given number of cycles after the watermark
+    // releases a 32-page extent, so that it takes a word part way along
+    task automatic lost_word_in_extent(int delay, output int offered);
+        /*verilator no_inline_task*/
+        logic [34:0] granule;
+        int          first;
+        drain_all("lost word start");
+        next_lsn = watermark_value + 64'd1;
+        granule  = granule_in_bin(random_range(0, bin_count - 1));
+        first    = victim_total;
+        for (int page = 31; page >= 0; page--)
+            send_victim({granule, 5'(page)});
+        queue_config(FLUSH, 8'h00, 32'h0);
+        wait_answers();
+        cycles(20);
+
+        watermark_value = next_lsn;
+        cycles(delay);
+        write_register(ERROR_INJECT, 32'h0000_000E);
+        error_event(FIFO_ERROR_BIT, $realtime, NEVER);
+        wait_answers();
+        lost_fifo_word(first, victim_total - 1, offered);
+    endtask
+
     task automatic test_secded();
         /*verilator no_inline_task*/
+        int offered;
+        int middle;
+        int last_page;
         completion_delay_low  = 10.0;
         completion_delay_high = 60.0;
         reuse_percent = 30;
@@ -3191,6 +3454,20 @@ module sandpiper_vws_tb;
         // Two single errors in a row are both counted
         error_case(TARGET_STORE, 1'b0);
         error_case(TARGET_RUN_BUFFER, 1'b0);
+
+        phase("Extent FIFO double error along an extent");
+        middle    = 0;
+        last_page = 0;
+        for (int delay = 16; delay <= 64; delay++) begin
+            lost_word_in_extent(delay, offered);
+            $display("NOTE injection %0d cycles after the watermark: %0d of 32 pages offered", delay, offered);
+            if (offered > 0 && offered < 31)
+                middle++;
+            if (offered == 31)
+                last_page++;
+        end
+        `EXPECT(ERROR_CODES, middle > 0 && last_page > 0,
+                ("the sweep stopped %0d extents part way and %0d at the last page", middle, last_page))
         final_checks();
     endtask
 
@@ -4040,7 +4317,7 @@ module sandpiper_vws_tb;
 
         for (int kind = 0; kind < CLASS_COUNT; kind++)
             class_required[kind] = 1'b1;
-        class_required[DRAIN_RULES] = test_name == "corners";
+        class_required[DRAIN_RULES] = test_name == "corners" || test_name == "full_store";
         class_required[THROUGHPUT]  = test_name == "workload" || test_name == "sequential" || test_name == "one_bin"
                                       || test_name == "review" || test_name == "boundary";
         class_required[ERROR_CODES] = test_name == "secded";
@@ -4050,7 +4327,7 @@ module sandpiper_vws_tb;
                                       && test_name != "secded" && test_name != "capture";
         class_required[ADDRESS_ORDER] = test_name != "sequential";
         class_required[RECOVERY]    = test_name == "resets" || test_name == "reset_min" || test_name == "review"
-                                      || test_name == "secded";
+                                      || test_name == "secded" || test_name == "reset_spacing";
 
         power_on();
 
@@ -4070,17 +4347,19 @@ module sandpiper_vws_tb;
         bin_count_known = 1'b1;
 
         case (test_name)
-            "workload":   test_workload();
-            "sequential": test_sequential();
-            "one_bin":    test_one_bin();
-            "resets":     test_resets();
-            "reset_min":  test_reset_min();
-            "reuse":      test_reuse();
-            "corners":    test_corners();
-            "secded":     test_secded();
-            "review":     test_review();
-            "capture":    test_capture();
-            "boundary":   test_boundary();
+            "workload":      test_workload();
+            "sequential":    test_sequential();
+            "one_bin":       test_one_bin();
+            "resets":        test_resets();
+            "reset_min":     test_reset_min();
+            "reuse":         test_reuse();
+            "corners":       test_corners();
+            "secded":        test_secded();
+            "review":        test_review();
+            "capture":       test_capture();
+            "boundary":      test_boundary();
+            "reset_spacing": test_reset_spacing();
+            "full_store":    test_full_store();
             default: begin
                 $display("ERROR unknown test %s", test_name);
                 class_failed[LIVENESS]++;
