@@ -23,7 +23,7 @@ HANDOFF_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-f
 HANDOFF_LINT      := verilator --lint-only -Wall -Wno-SPECIFYIGN $(HANDOFF_TESTS)/handoff_lint.vlt
 
 HANDOFF_SEEDS     := 1 2 3
-HANDOFF_SCENARIOS := traffic dev_reset core_reset both_reset mixed sweep completion_burst
+HANDOFF_SCENARIOS := traffic dev_reset core_reset both_reset mixed sweep completion_burst double_error close_resets
 
 # Reset pipeline depths of core_clk and dev_clk, each side leading. A reset
 # of both domains together tolerates a core_clk pipeline up to about 3 ns
@@ -88,7 +88,7 @@ unit-handoff-system:
 	    done; \
 	done
 	for skew in $(HANDOFF_SKEWS); do \
-	    for scenario in core_reset both_reset mixed sweep; do \
+	    for scenario in core_reset both_reset mixed sweep close_resets; do \
 	        log=$(HANDOFF_BUILD)/handoff_$${scenario}_skew_$$(echo $$skew | tr / _).log; \
 	        timeout 120 $(HANDOFF_BUILD)/verilator_handoff/Vtb_vws_handoff +scenario=$$scenario +seed=11 \
 	            +core_reset_stages=$${skew%/*} +dev_reset_stages=$${skew#*/} > $$log 2>&1; \

@@ -27,10 +27,15 @@ faults=(
     "word_validity    handoff   +scenario=traffic           rtl/vws_extent_reader.sv      s/(clean ? (word_written != decoded_extents) : finish_reads)/(clean ? 1'b1 : finish_reads)/"
     "queue_credit     handoff   +scenario=traffic           rtl/vws_extent_reader.sv      s/(reserved < (QUEUE_BITS+2)'(QUEUE_DEPTH))/(reserved <= (QUEUE_BITS+2)'(QUEUE_DEPTH))/"
     "rewind           handoff   +scenario=dev_reset         rtl/vws_extent_reader.sv      s/read_position <= committed_next;/read_position <= read_position;/"
-    "open_pages       handoff   +scenario=sweep,+sweep_first=1,+sweep_last=1 rtl/vws_extent_reader.sv s/else if (dev_reset \&\& !output_valid) begin/else if (dev_reset) begin/"
+    "open_pages       handoff   +scenario=sweep,+sweep_first=1,+sweep_last=1 rtl/vws_extent_reader.sv s/else if ((dev_reset \&\& !output_valid) || cutting) begin/else if (dev_reset || cutting) begin/"
     "finish_extent    handoff   +scenario=core_reset        rtl/vws_extent_reader.sv      s/assign dropping        = recovery \&\& !extent_open;/assign dropping        = recovery;/"
     "clean_early      handoff   +scenario=core_reset        rtl/vws_extent_reader.sv      s/(outstanding_pages == '0) \&\& (written_extents == '0)/(written_extents == '0)/"
     "count_dev_reset  handoff   +scenario=mixed             rtl/vws_extent_reader.sv      s/if (joint_reset) begin/if (dev_reset) begin/"
+    "bad_word_queued  handoff   +scenario=double_error      rtl/vws_extent_reader.sv      s/assign word_accept = word_usable \&\& !word_bad;/assign word_accept = word_usable;/"
+    "bad_word_flag    handoff   +scenario=double_error      rtl/vws_extent_reader.sv      s/if (word_bad) begin/if (word_accept \&\& (page_uncorrectable || frame_uncorrectable)) begin/"
+    "stop_missing     handoff   +scenario=double_error      rtl/vws_extent_reader.sv      s/stopped <= 1'b1;/stopped <= 1'b0;/"
+    "stop_kept        handoff   +scenario=double_error      rtl/vws_extent_reader.sv      s/stopped <= 1'b0;/stopped <= stopped;/"
+    "cut_missing      handoff   +scenario=double_error      rtl/vws_extent_reader.sv      s/else if ((dev_reset \&\& !output_valid) || cutting) begin/else if (dev_reset \&\& !output_valid) begin/"
     "recovery_cut     handoff   +scenario=core_reset,+seed=4 rtl/vws_extent_out.sv         s/assign cut = recovery \&\& extent_tvalid \&\& extent_tready \&\& extent_tlast;/assign cut = 1'b0;/"
     "valid_in_reset   handoff   +scenario=dev_reset         rtl/vws_extent_out.sv         s/if (dev_reset || cut) begin/if (cut) begin/"
     "written_hold     handoff   +scenario=core_reset,+core_reset_stages=1,+dev_reset_stages=12 rtl/vws_extent_fifo.sv s/assign written_hold = (reset || recovering) \&\& !clean_dropped;/assign written_hold = 1'b0;/"
@@ -40,6 +45,9 @@ faults=(
     "crossing_full    handoff   +scenario=traffic           rtl/vws_completion_cdc.sv     s/completion_ready <= committed_entries < (POINTER_BITS+1)'(DEPTH);/completion_ready <= 1'b1;/"
     "crossing_wrap    handoff   +scenario=completion_burst  rtl/vws_completion_cdc.sv     s/(POINTER_BITS+1)'(stored_entries)/(POINTER_BITS+1)'(write_pointer - read_pointer_seen)/"
     "crossing_reset   handoff   +scenario=sweep,+sweep_last=0,+core_reset_stages=6,+dev_reset_stages=1 rtl/vws_completion_cdc.sv s/if (joint_reset) begin/if (core_reset_dev) begin/"
+    "joint_unfiltered handoff   +scenario=close_resets      rtl/vws_joint_reset.sv        s/assign joint_reset = dev_reset \&\& core_reset_dev \&\& (\&both_history);/assign joint_reset = dev_reset \&\& core_reset_dev;/"
+    "joint_short      handoff   +scenario=close_resets      rtl/vws_joint_reset.sv        s/(\&both_history)/(\&both_history[1:0])/"
+    "joint_never      handoff   +scenario=both_reset        rtl/vws_joint_reset.sv        s/assign joint_reset = dev_reset \&\& core_reset_dev \&\& (\&both_history);/assign joint_reset = 1'b0;/"
 )
 
 # Names on the command line pick a subset

@@ -70,6 +70,23 @@ module tb_vws_handoff;
         end
     end
 
+    // Reset inputs as the dev_clk synchronizers see them. With late_release
+    // the first stage resolves a rising input one edge late, which gives the
+    // longest release, five edges instead of four.
+    bit   late_release;
+    logic core_rst_n_dev;
+    logic dev_rst_n_dev;
+
+    always @(core_rst_n) begin
+        if (core_rst_n === 1'b1 && late_release) @(posedge dev_clock) #0.01;
+        core_rst_n_dev = core_rst_n;
+    end
+
+    always @(dev_rst_n) begin
+        if (dev_rst_n === 1'b1 && late_release) @(posedge dev_clock) #0.01;
+        dev_rst_n_dev = dev_rst_n;
+    end
+
     // Reset synchronizers and distribution pipelines as the top builds them
     vws_reset_sync core_reset_sync (
         .clock       (core_clock),
@@ -80,14 +97,14 @@ module tb_vws_handoff;
 
     vws_reset_sync core_dev_reset_sync (
         .clock       (dev_clock),
-        .reset_n_in  (core_rst_n),
+        .reset_n_in  (core_rst_n_dev),
         .test_mode   (1'b0),
         .reset_n_out (core_dev_reset_n_synced)
     );
 
     vws_reset_sync dev_reset_sync (
         .clock       (dev_clock),
-        .reset_n_in  (dev_rst_n),
+        .reset_n_in  (dev_rst_n_dev),
         .test_mode   (1'b0),
         .reset_n_out (dev_reset_n_synced)
     );
@@ -256,6 +273,8 @@ module tb_vws_handoff;
     int                      extent_length [$];
     int                      extent_epoch [$];
     bit                      extent_open [$];
+    int                      extent_origin [$];
+    bit                      extent_handed [$];
     int                      current_epoch;
     int                      next_expected;
     int                      live_epoch;
@@ -281,6 +300,12 @@ module tb_vws_handoff;
     logic [FRAME_BITS-1:0]   recent_frames [16];
     bit                      reset_seen;
     int                      pages_written;
+    int                      writer_source;
+    int                      inject_page;
+    int                      resend_queue [$];
+    int                      extents_settled;
+    int                      extents_resent;
+    bit                      writer_recovering;
 
     assign fifo_write_valid   = writer_busy && writer_offer && alloc_ready;
     assign fifo_write_address = writer_address;
@@ -321,6 +346,9 @@ module tb_vws_handoff;
         if (reset) begin
             if (!reset_seen) begin
                 current_epoch = current_epoch + 1;
+                if (busy && writer_source >= 0) begin
+                    resend_queue.push_front(writer_source);
+                end
             end
             busy = 1'b0;
         end
@@ -337,28 +365,57 @@ module tb_vws_handoff;
                 extent_length.push_back(page_address_list.size() - writer_first);
                 extent_epoch.push_back(current_epoch);
                 extent_open.push_back(1'b0);
+                extent_origin.push_back(writer_source >= 0 ? extent_origin[writer_source] : extent_first.size() - 1);
+                extent_handed.push_back(1'b0);
+                extents_resent = extents_resent + (writer_source >= 0 ? 1 : 0);
                 busy = 1'b0;
             end
             else begin
                 address = address + 1;
-                frame = new_frame();
+                if (writer_source >= 0) begin
+                    frame = page_frame_list[extent_first[writer_source] + page_address_list.size() - writer_first];
+                end
+                else begin
+                    frame = new_frame();
+                end
                 remaining = remaining - 1;
                 last = remaining == 1;
             end
         end
         reset_seen = reset;
 
-        if (!busy && !reset && writer_enable && writer_budget != 0) begin
-            length = $urandom_range(length_maximum, length_minimum);
-            base = {$urandom(), $urandom()};
-            base[4:0] = 5'($urandom_range(32 - length, 0));
-            address = base;
-            frame = new_frame();
+        // The controller sends again every extent not handed off before a
+        // recovery, ahead of new victims
+        if (writer_recovering && recovering === 1'b0) begin
+            while (extents_settled < extent_first.size() && extent_epoch[extents_settled] < current_epoch) begin
+                if (!extent_handed[extent_origin[extents_settled]]) begin
+                    resend_queue.push_back(extents_settled);
+                end
+                extents_settled = extents_settled + 1;
+            end
+        end
+        writer_recovering = recovering !== 1'b0;
+
+        if (!busy && !reset && !writer_recovering && (resend_queue.size() != 0 || (writer_enable && writer_budget != 0))) begin
+            if (resend_queue.size() != 0) begin
+                writer_source = resend_queue.pop_front();
+                length = extent_length[writer_source];
+                address = page_address_list[extent_first[writer_source]];
+                frame = page_frame_list[extent_first[writer_source]];
+            end
+            else begin
+                writer_source = -1;
+                length = $urandom_range(length_maximum, length_minimum);
+                base = {$urandom(), $urandom()};
+                base[4:0] = 5'($urandom_range(32 - length, 0));
+                address = base;
+                frame = new_frame();
+                writer_budget = writer_budget - 1;
+            end
             remaining = length;
             last = length == 1;
             busy = 1'b1;
             writer_first = page_address_list.size();
-            writer_budget = writer_budget - 1;
         end
 
         writer_busy <= busy;
@@ -366,7 +423,7 @@ module tb_vws_handoff;
         writer_frame <= frame;
         writer_last <= last;
         writer_remaining <= remaining;
-        writer_offer <= $urandom_range(99, 0) < writer_percent;
+        writer_offer <= $urandom_range(99, 0) < writer_percent && page_address_list.size() != inject_page;
     end
 
     // Error injection, armed like the configuration register
@@ -408,9 +465,10 @@ module tb_vws_handoff;
     int                      beats_taken;
     int                      mid_extent_dev_resets;
     int                      mid_extent_core_resets;
+    int                      held_last_resets;
     bit                      length_seen [EXTENT_PAGES + 1];
     int                      pages_corrected;
-    int                      pages_uncorrectable;
+    int                      extents_cut;
 
     // Completions waiting in the device
     logic [TAG_BITS-1:0]     pending_tag [$];
@@ -428,19 +486,15 @@ module tb_vws_handoff;
     bit                      forget_request;
     logic [TAG_BITS-1:0]     stray_request_tag;
 
-    function automatic bit beats_match(int extent);
+    // The beats taken are the first pages of the extent
+    function automatic bit beats_match(int extent, int pages);
         int  first;
         bit  match;
         first = extent_first[extent];
-        match = beat_address.size() == extent_length[extent];
+        match = beat_address.size() == pages && pages <= extent_length[extent];
         for (int index = 0; match && index < beat_address.size(); index++) begin
-            logic [ADDRESS_BITS-1:0] address;
-            address = page_address_list[first + index];
-            if (page_error_list[first + index] == 2'd2) begin
-                address = address ^ ADDRESS_BITS'(3);
-            end
             match = match
-                    && beat_address[index] == address
+                    && beat_address[index] == page_address_list[first + index]
                     && beat_frame[index] == page_frame_list[first + index]
                     && beat_tag[index] == page_tag_list[first + index];
         end
@@ -454,7 +508,7 @@ module tb_vws_handoff;
         // Extents older than the last recovery are dropped, except the one
         // that was open on the port when that recovery started
         while (next_expected < extent_first.size() && extent_epoch[next_expected] < live_epoch) begin
-            if (extent_open[next_expected] && beats_match(next_expected)) begin
+            if (extent_open[next_expected] && beats_match(next_expected, extent_length[next_expected])) begin
                 break;
             end
             next_expected = next_expected + 1;
@@ -465,11 +519,13 @@ module tb_vws_handoff;
             return;
         end
         first = extent_first[expected];
-        check(beats_match(expected), $sformatf("extent %0d differs: %0d pages, expected %0d from address %h",
+        check(beats_match(expected, extent_length[expected]), $sformatf("extent %0d differs: %0d pages, expected %0d from address %h",
                                                expected, beat_address.size(), extent_length[expected], page_address_list[first]));
         if (extent_epoch[expected] < current_epoch) begin
             old_extents_finished = old_extents_finished + 1;
         end
+        check(!extent_handed[extent_origin[expected]], $sformatf("pages of extent %0d handed off twice", extent_origin[expected]));
+        extent_handed[extent_origin[expected]] = 1'b1;
         for (int index = 0; index < beat_address.size(); index++) begin
             pending_tag.push_back(beat_tag[index]);
             pending_due.push_back(dev_cycle + $urandom_range(completion_delay_maximum, completion_delay_minimum));
@@ -477,9 +533,7 @@ module tb_vws_handoff;
             if (page_error_list[first + index] == 2'd1) begin
                 pages_corrected = pages_corrected + 1;
             end
-            if (page_error_list[first + index] == 2'd2) begin
-                pages_uncorrectable = pages_uncorrectable + 1;
-            end
+            check(page_error_list[first + index] != 2'd2, $sformatf("extent %0d handed off with its uncorrectable page", expected));
         end
         if (debug) begin
             $display("%0t hand-off of extent %0d (epoch %0d), %0d pages", $realtime, expected, extent_epoch[expected], beat_address.size());
@@ -506,6 +560,25 @@ module tb_vws_handoff;
             live_epoch = pin_epoch + 1;
             if (debug) begin
                 $display("%0t recovery starts at extent %0d, live epoch %0d", $realtime, next_expected, live_epoch);
+            end
+        end
+
+        // End of a recovery: an extent still open was cut before an
+        // uncorrectable word, and no extent from before the reset follows
+        if (recovery === 1'b0 && recovery_previous) begin
+            if (beat_address.size() != 0) begin
+                check(next_expected < extent_first.size()
+                      && beat_address.size() < extent_length[next_expected]
+                      && beats_match(next_expected, beat_address.size())
+                      && page_error_list[extent_first[next_expected] + beat_address.size()] == 2'd2,
+                      $sformatf("recovery ended with %0d pages of an extent open and no uncorrectable word behind them", beat_address.size()));
+                extents_cut = extents_cut + 1;
+                beat_address.delete();
+                beat_frame.delete();
+                beat_tag.delete();
+            end
+            while (next_expected < extent_first.size() && extent_epoch[next_expected] < live_epoch) begin
+                next_expected = next_expected + 1;
             end
         end
         recovery_previous = recovery === 1'b1;
@@ -885,6 +958,7 @@ module tb_vws_handoff;
     // ========================================================================
 
     bit dev_reset_before;
+    bit ready_watch;
 
     // Four-state simulators: no control output is unknown after the power-up
     // reset. Icarus gets $isunknown of a concatenation wrong, so the test is a
@@ -915,6 +989,9 @@ module tb_vws_handoff;
         if (dev_reset_before) begin
             check(!completion_ready, "completion_ready high during dev_clk reset");
             check(!extent_tvalid, "extent_tvalid high during dev_clk reset");
+        end
+        else if (ready_watch) begin
+            check(completion_ready, "completion_ready low outside dev_clk reset with the crossing empty");
         end
         dev_reset_before = dev_reset === 1'b1;
     end
@@ -953,8 +1030,12 @@ module tb_vws_handoff;
             dev_rst_n = 1'b0;
         end
         #(length);
-        core_rst_n = 1'b1;
-        dev_rst_n = 1'b1;
+        if (core) begin
+            core_rst_n = 1'b1;
+        end
+        if (dev) begin
+            dev_rst_n = 1'b1;
+        end
 
         // Pages handed off while the resets were on their way are forgotten too
         if (core && dev) begin
@@ -963,23 +1044,31 @@ module tb_vws_handoff;
     endtask
 
     // Everything written has left, every page is complete, no recovery
+    function automatic bit handoff_active();
+        return writer_busy
+               || resend_queue.size() != 0
+               || recovering
+               || pending_tag.size() != 0
+               || completion_valid
+               || occupancy != 0
+               || extent_tvalid
+               || beat_address.size() != 0;
+    endfunction
+
+    // Quiet is checked again after the settling wait, because the end of a
+    // recovery starts the resends
     task automatic wait_quiet(int limit);
         int waited;
         waited = 0;
-        while (waited < limit
-               && (writer_busy
-                   || recovering
-                   || pending_tag.size() != 0
-                   || completion_valid
-                   || occupancy != 0
-                   || extent_tvalid
-                   || beat_address.size() != 0)) begin
-            @(posedge core_clock);
-            waited = waited + 1;
-        end
-        check(waited < limit, $sformatf("not quiet after %0d core cycles: writer %0b recovering %0b pending %0d occupancy %0d",
-                                        limit, writer_busy, recovering, pending_tag.size(), occupancy));
-        wait_core(20);
+        do begin
+            while (waited < limit && handoff_active()) begin
+                @(posedge core_clock);
+                waited = waited + 1;
+            end
+            wait_core(20);
+        end while (waited < limit && handoff_active());
+        check(waited < limit, $sformatf("not quiet after %0d core cycles: writer %0b resends %0d recovering %0b pending %0d occupancy %0d",
+                                        limit, writer_busy, resend_queue.size(), recovering, pending_tag.size(), occupancy));
     endtask
 
     task automatic write_extents(int count);
@@ -987,7 +1076,7 @@ module tb_vws_handoff;
         waited = 0;
         writer_budget = count;
         writer_enable = 1'b1;
-        while ((writer_budget != 0 || writer_busy) && waited < 200000) begin
+        while ((writer_budget != 0 || writer_busy || resend_queue.size() != 0) && waited < 200000) begin
             @(posedge core_clock);
             waited = waited + 1;
         end
@@ -1002,6 +1091,51 @@ module tb_vws_handoff;
         while (waited < limit && !(beat_address.size() >= 1 && extent_tvalid && !extent_tlast)) begin
             @(posedge dev_clock);
             waited = waited + 1;
+        end
+    endtask
+
+    // Stall the port on the last page of an extent, so that the first page
+    // of the next one can wait behind it in the output slice
+    task automatic hold_last_page(int limit);
+        int waited;
+        int percent;
+        percent = tready_percent;
+        waited = 0;
+        do begin
+            tready_percent = percent;
+            while (waited < limit && !(extent_tvalid && extent_tlast && !extent_tready)) begin
+                @(posedge dev_clock);
+                waited = waited + 1;
+            end
+            tready_percent = 0;
+            wait_dev(4);
+            waited = waited + 4;
+        end while (waited < limit && !(extent_tvalid && extent_tlast));
+    endtask
+
+    // Wait until every extent written has been handed off
+    task automatic wait_handed(int limit);
+        int waited;
+        waited = 0;
+        while (waited < limit && (writer_busy || next_expected < extent_first.size() || extent_tvalid)) begin
+            @(posedge dev_clock);
+            waited = waited + 1;
+        end
+        check(waited < limit, $sformatf("extents %0d to %0d not handed off", next_expected, extent_first.size() - 1));
+        wait_dev(4);
+    endtask
+
+    // Completions held by the device until released
+    task automatic hold_completions();
+        completion_delay_minimum = 1000000;
+        completion_delay_maximum = 1000000;
+    endtask
+
+    task automatic release_completions();
+        completion_delay_minimum = 5;
+        completion_delay_maximum = 30;
+        for (int index = 0; index < pending_due.size(); index++) begin
+            pending_due[index] = dev_cycle + $urandom_range(completion_delay_maximum, completion_delay_minimum);
         end
     endtask
 
@@ -1021,9 +1155,6 @@ module tb_vws_handoff;
             begin
                 wait_core(3000);
                 inject_request_double = 1'b0;
-                inject_request = 1'b1;
-                wait_core(3000);
-                inject_request_double = 1'b1;
                 inject_request = 1'b1;
             end
         join
@@ -1058,8 +1189,8 @@ module tb_vws_handoff;
         check(strays_seen == strays_sent, $sformatf("%0d strays counted, %0d sent", strays_seen, strays_sent));
         check(strays_sent == 20, "strays were not all sent");
         check(fifo_corrected_seen, "single FIFO error not flagged");
-        check(fifo_uncorrectable_seen, "double FIFO error not flagged");
-        check(pages_corrected == 1 && pages_uncorrectable == 1, "injected pages not handed off once each");
+        check(!fifo_uncorrectable_seen, "uncorrectable FIFO error flagged after a single error");
+        check(pages_corrected == 1, "corrected page not handed off once");
         check(full_cycles > 100, "the in-flight table was never full");
         for (int length = 1; length <= EXTENT_PAGES; length++) begin
             check(length_seen[length], $sformatf("no extent of %0d pages crossed", length));
@@ -1113,11 +1244,18 @@ module tb_vws_handoff;
         length_maximum = EXTENT_PAGES;
         completion_delay_minimum = 5;
         completion_delay_maximum = 200;
-        for (int round = 0; round < 24; round++) begin
+        for (int round = 0; round < 32; round++) begin
             fork
                 write_extents(12);
                 begin
-                    if (round % 2 == 0) begin
+                    if (round >= 24) begin
+                        wait_core(50);
+                        hold_last_page(2000);
+                        if (extent_out.skid_valid) begin
+                            held_last_resets = held_last_resets + 1;
+                        end
+                    end
+                    else if (round % 2 == 0) begin
                         wait_core($urandom_range(400, 10));
                     end
                     else begin
@@ -1130,6 +1268,7 @@ module tb_vws_handoff;
                     end
                     #($urandom_range(999, 0) / 1000.0);
                     pulse_reset(core, dev, RESET_LENGTH);
+                    tready_percent = 60;
 
                     // The device, reset too, offers a completion at once
                     if (core && dev) begin
@@ -1209,6 +1348,159 @@ module tb_vws_handoff;
         end
     endtask
 
+    // An uncorrectable extent FIFO word at the first, a middle and the last
+    // page of an extent. With the port held, the pages ahead of the word are
+    // still on their way out when the core_clk reset comes.
+    task automatic scenario_double_error();
+        int length;
+        int offset;
+        int extent;
+        int waited;
+        bit held;
+
+        // First, middle and last page, each with the port open and held
+        for (int round = 0; round < 12; round++) begin
+            held = round % 6 >= 3;
+            length = held ? $urandom_range(5, 3) : $urandom_range(EXTENT_PAGES, 3);
+            if (round % 3 == 0) begin
+                offset = 0;
+            end
+            else if (round % 3 == 1) begin
+                offset = $urandom_range(length - 2, 1);
+            end
+            else begin
+                offset = length - 1;
+            end
+
+            // Extents ahead, handed off
+            tready_percent = 70;
+            writer_percent = 80;
+            completion_delay_minimum = 5;
+            completion_delay_maximum = 120;
+            length_minimum = 1;
+            length_maximum = 4;
+            write_extents($urandom_range(2, 1));
+            wait_handed(5000);
+            if (held) begin
+                tready_percent = 0;
+            end
+
+            // Writer held at the page while the injection is armed
+            length_minimum = length;
+            length_maximum = length;
+            inject_page = page_address_list.size() + offset;
+            fork
+                write_extents(1);
+                begin
+                    waited = 0;
+                    while (waited < 1000 && !(writer_busy && page_address_list.size() == inject_page)) begin
+                        @(posedge core_clock);
+                        waited = waited + 1;
+                    end
+                    wait_core(3);
+                    inject_request_double = 1'b1;
+                    inject_request = 1'b1;
+                    while (waited < 1000 && !inject_fifo_armed) begin
+                        @(posedge core_clock);
+                        waited = waited + 1;
+                    end
+                    check(waited < 1000, "double error could not be armed");
+                    inject_page = -1;
+                end
+            join
+            extent = extent_first.size() - 1;
+
+            // Extents behind it
+            length_minimum = 1;
+            length_maximum = 4;
+            write_extents(2);
+            check(page_error_list[extent_first[extent] + offset] == 2'd2,
+                  $sformatf("double error not on page %0d of extent %0d", offset, extent));
+
+            // Reading stops at the word, then the controller resets core_clk
+            waited = 0;
+            while (waited < 5000 && !fifo_uncorrectable_seen) begin
+                @(posedge core_clock);
+                waited = waited + 1;
+            end
+            check(fifo_uncorrectable_seen, "double FIFO error not flagged");
+            wait_core(200);
+            #($urandom_range(999, 0) / 1000.0);
+            pulse_reset(1'b1, 1'b0, RESET_LENGTH);
+            tready_percent = 70;
+            wait_quiet(20000);
+            check(!fifo_uncorrectable_seen, "uncorrectable FIFO error still flagged after the core_clk reset");
+            check(extent_handed[extent], $sformatf("extent %0d with the uncorrectable page was not sent again", extent));
+        end
+        check(extents_cut == 8, $sformatf("%0d extents cut at an uncorrectable word, 8 expected", extents_cut));
+    endtask
+
+    // Pages held by the device through a reset of each domain alone, the
+    // second starting 0 to 8 dev cycles after the first ends. Neither may
+    // clear the dev side count or the completion write pointer. Then resets
+    // of both, staggered, which must clear them.
+    task automatic scenario_close_resets();
+        int  count_before;
+        int  pointer_before;
+        real lead;
+
+        tready_percent = 100;
+        writer_percent = 100;
+        length_minimum = 1;
+        length_maximum = 8;
+
+        // Core first and dev first, with the usual and with late releases
+        for (int round = 0; round < 4; round++) begin
+            for (int step = 0; step <= 16; step++) begin
+                hold_completions();
+                write_extents($urandom_range(3, 1));
+                wait_handed(5000);
+                count_before = int'(extent_fifo.reader.outstanding_pages);
+                pointer_before = int'(completion_cdc.write_pointer);
+                check(count_before != 0, "no page held by the device");
+
+                ready_watch = 1'b1;
+                late_release = round >= 2;
+                #($urandom_range(999, 0) / 1000.0);
+                pulse_reset(round % 2 == 0, round % 2 == 1, RESET_LENGTH);
+                #(0.5 * step);
+                pulse_reset(round % 2 == 1, round % 2 == 0, RESET_LENGTH);
+                wait_core(200);
+                check(recovering === 1'b1, $sformatf("recovery ended with completions held, second reset %0.1f ns after the first", 0.5 * step));
+                check(int'(extent_fifo.reader.outstanding_pages) == count_before,
+                      $sformatf("dev side count %0d, %0d before the resets", extent_fifo.reader.outstanding_pages, count_before));
+                check(int'(completion_cdc.write_pointer) == pointer_before,
+                      $sformatf("completion write pointer %0d, %0d before the resets", completion_cdc.write_pointer, pointer_before));
+                ready_watch = 1'b0;
+                late_release = 1'b0;
+
+                release_completions();
+                wait_quiet(20000);
+            end
+        end
+
+        // Both together, overlapping for the minimum length
+        for (int round = 0; round < 8; round++) begin
+            hold_completions();
+            write_extents($urandom_range(3, 1));
+            wait_handed(5000);
+            lead = 0.5 * $urandom_range(16, 0);
+            forget_completions();
+            fork
+                pulse_reset(round % 2 == 0, round % 2 == 1, RESET_LENGTH + lead);
+                begin
+                    #(lead);
+                    pulse_reset(round % 2 == 1, round % 2 == 0, RESET_LENGTH + lead);
+                end
+            join
+            forget_completions();
+            check(extent_fifo.reader.outstanding_pages == '0 && completion_cdc.write_pointer == '0,
+                  $sformatf("dev side count or completion write pointer kept through resets of both, %0.1f ns apart", lead));
+            release_completions();
+            wait_quiet(20000);
+        end
+    endtask
+
     // ========================================================================
     // Sequence
     // ========================================================================
@@ -1258,6 +1550,11 @@ module tb_vws_handoff;
         staged_page = -1;
         reset_seen = 1'b0;
         pages_written = 0;
+        writer_source = -1;
+        inject_page = -1;
+        extents_settled = 0;
+        extents_resent = 0;
+        writer_recovering = 1'b1;
         for (int index = 0; index < 16; index++) begin
             recent_frames[index] = FRAME_BITS'($urandom());
         end
@@ -1276,8 +1573,9 @@ module tb_vws_handoff;
         beats_taken = 0;
         mid_extent_dev_resets = 0;
         mid_extent_core_resets = 0;
+        held_last_resets = 0;
         pages_corrected = 0;
-        pages_uncorrectable = 0;
+        extents_cut = 0;
         for (int index = 0; index <= EXTENT_PAGES; index++) begin
             length_seen[index] = 1'b0;
         end
@@ -1319,8 +1617,11 @@ module tb_vws_handoff;
         full_cycles = 0;
         requests_answered = 0;
         recoveries = 0;
-        crossing_checked = scenario == "traffic" || scenario == "dev_reset" || scenario == "completion_burst";
+        crossing_checked = scenario == "traffic" || scenario == "dev_reset" || scenario == "completion_burst"
+                           || scenario == "close_resets";
         dev_reset_before = 1'b0;
+        ready_watch = 1'b0;
+        late_release = 1'b0;
         powered_up = 1'b0;
         fifo_ready_before = 1'b0;
         reuse_ready_before = 1'b0;
@@ -1359,6 +1660,7 @@ module tb_vws_handoff;
         else if (scenario == "core_reset") begin
             scenario_resets(1'b1, 1'b0);
             check(mid_extent_core_resets >= 6, "too few core_clk resets in mid-extent");
+            check(held_last_resets >= 3, "too few core_clk resets with a page waiting behind the last one of an extent");
             check(old_extents_finished >= 3, "too few open extents finished after a core_clk reset");
             check(first_cycle_writes >= 3, "too few FIFO writes in the first cycle after a recovery");
             check(first_cycle_requests >= 3, "too few reuse requests in the first cycle after a reset");
@@ -1381,18 +1683,30 @@ module tb_vws_handoff;
         else if (scenario == "completion_burst") begin
             scenario_completion_burst();
         end
+        else if (scenario == "double_error") begin
+            scenario_double_error();
+        end
+        else if (scenario == "close_resets") begin
+            scenario_close_resets();
+            check(recoveries >= 76, "too few recoveries");
+        end
         else begin
             check(1'b0, {"unknown scenario ", scenario});
         end
 
         check(extents_handed > 0, "no extent handed off");
+        for (int extent = 0; extent < extent_first.size(); extent++) begin
+            check(extent_origin[extent] != extent || extent_handed[extent], $sformatf("extent %0d never handed off", extent));
+        end
         check(strays_seen >= strays_sent && strays_seen <= strays_sent + strays_uncertain,
               $sformatf("%0d stray completions counted, %0d sent, %0d more at the end of a reset", strays_seen, strays_sent, strays_uncertain));
         check(requests_answered > 100, "too few reuse answers");
         $display("scenario %s: extents %0d, pages written %0d, beats %0d, old extents finished %0d, recoveries %0d",
                  scenario, extents_handed, pages_written, beats_taken, old_extents_finished, recoveries);
-        $display("mid-extent resets: dev %0d core %0d; strays %0d; full-table cycles %0d; answers %0d",
-                 mid_extent_dev_resets, mid_extent_core_resets, strays_seen, full_cycles, requests_answered);
+        $display("mid-extent resets: dev %0d core %0d; strays %0d; full-table cycles %0d; answers %0d; resends %0d; cut extents %0d",
+                 mid_extent_dev_resets, mid_extent_core_resets, strays_seen, full_cycles, requests_answered,
+                 extents_resent, extents_cut);
+        $display("resets with a page waiting behind the last one of an extent: %0d", held_last_resets);
         $display("first cycle after a reset: FIFO writes %0d, reuse requests %0d, completions %0d",
                  first_cycle_writes, first_cycle_requests, first_cycle_completions);
         $display("completion port: longest burst %0d, cycles with completion_ready low %0d",
