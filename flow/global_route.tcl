@@ -12,9 +12,14 @@ source $::env(FLOW_DIR)/load_built.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
+# Without resistance awareness the router took one level-1 clock net of
+# tap 6 round a 117 um detour, partly on M2 and M3, where the tree builder
+# had planned 60 um on M5 and M6. Its 160 registers then came 40 ps late
+# and core_clk insertion reached 379 ps. With it, that net takes 80 um and
+# the latest register 346 ps.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
-global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+global_route -resistance_aware -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
