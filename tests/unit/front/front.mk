@@ -19,7 +19,11 @@ FRONT_STORE_SIM    := $(FRONT_STORE_RTL) macros/fakeram_256x128.sv $(FRONT_TESTS
 FRONT_CONFIG_SIM   := $(FRONT_CONFIG_RTL) $(FRONT_CELLS) $(FRONT_TESTS)/tb_vws_config.sv
 FRONT_COALESCE_SIM := $(FRONT_COALESCE_RTL) $(FRONT_TESTS)/tb_vws_coalesce.sv
 
-FRONT_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style
+# Verilator 5.046 splits the configuration bench's long initial block into
+# several functions and loses a fork's join variable on the way, so the
+# functions are not split
+FRONT_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+                   --output-split-cfuncs 0
 FRONT_LINT      := verilator --lint-only -Wall --timescale 1ns/1ps $(FRONT_TESTS)/front_lint.vlt
 
 # A run passes only when its log holds a PASS line

@@ -34,6 +34,7 @@ module tb_vws_coalesce;
     logic                       fifo_write_last;
     logic                       fifo_write_ready;
     logic                       extent_written;
+    logic [2:0]                 extent_boundary;
 
     vws_coalesce dut (.*);
 
@@ -82,6 +83,8 @@ module tb_vws_coalesce;
     // Extent rule on the pages that survive their store read
     task automatic build_words();
         bit terminal [MAX_PAGES];
+        logic [4:0] range_mask;
+        range_mask = 5'((1 << ((extent_boundary > 3'd5) ? 5 : int'(extent_boundary))) - 1);
         word_count = 0;
         for (int page = 0; page < page_count; page++) begin
             if (page_bad[page]) begin
@@ -92,7 +95,7 @@ module tb_vws_coalesce;
             else begin
                 word_addresses[word_count] = page_addresses[page];
                 word_frames[word_count] = page_frames[page];
-                terminal[word_count] = page_ends[page] || (page_addresses[page][4:0] == 5'd31);
+                terminal[word_count] = page_ends[page] || ((page_addresses[page][4:0] & range_mask) == range_mask);
                 word_count++;
             end
         end
@@ -276,6 +279,12 @@ module tb_vws_coalesce;
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
+
+        // The first seed keeps the reset boundary, the others draw one
+        extent_boundary = (seed == 1) ? 3'd5 : 3'($urandom_range(7));
+        void'($value$plusargs("boundary=%d", extent_boundary));
+        $display("extent boundary %0d", extent_boundary);
+
         errors = 0;
         reset = 1'b1;
         page_valid = 1'b0;

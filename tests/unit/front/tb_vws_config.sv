@@ -45,6 +45,7 @@ module tb_vws_config;
     logic [63:0]  watermark;
     logic         fifo_corrected_seen;
     logic         fifo_uncorrectable_seen;
+    logic [2:0]   extent_boundary;
 
     vws_config dut (.*);
 
@@ -79,6 +80,7 @@ module tb_vws_config;
     int          model_stray;
     logic [31:0] model_victims;
     logic [31:0] model_extents;
+    logic [2:0]  model_extent_boundary;
     int          flush_pulses;
     logic [6:0]  edge_flags;
 
@@ -98,6 +100,7 @@ module tb_vws_config;
         model_stray = 0;
         model_victims = '0;
         model_extents = '0;
+        model_extent_boundary = 3'd5;
     endtask
 
     // Events are counted at the edge that samples them
@@ -120,7 +123,7 @@ module tb_vws_config;
 
     function automatic logic [31:0] model_read(logic [7:0] index);
         case (index)
-            8'h00: return {16'h5657, 8'(NUM_BINS), 8'h01};
+            8'h00: return {16'h5657, 8'(NUM_BINS), 8'h02};
             8'h01: return 32'(model_drain_runs);
             8'h02: return 32'(model_drain_age);
             8'h03: return 32'(model_store_limit);
@@ -136,6 +139,7 @@ module tb_vws_config;
             8'h0D: return 32'(inflight_occupancy);
             8'h0E: return watermark[31:0];
             8'h0F: return watermark[63:32];
+            8'h10: return 32'(model_extent_boundary);
             default: return 32'h0;
         endcase
     endfunction
@@ -150,7 +154,7 @@ module tb_vws_config;
         register_field = index;
         case (opcode)
             8'h01: begin
-                if (index > 8'h0F) begin
+                if (index > 8'h10) begin
                     result = 8'h02;
                 end
                 else begin
@@ -158,10 +162,10 @@ module tb_vws_config;
                 end
             end
             8'h02: begin
-                if (index > 8'h0F) begin
+                if (index > 8'h10) begin
                     result = 8'h02;
                 end
-                else if (index < 8'h01 || index > 8'h05) begin
+                else if (index < 8'h01 || (index > 8'h05 && index != 8'h10)) begin
                     result = 8'h03;
                 end
                 else begin
@@ -172,6 +176,7 @@ module tb_vws_config;
                         // Flags sampled with the beat itself land with the clear and stay
                         8'h04: model_error_status = (model_error_status & ~(value[6:0] & 7'b0111011)) | edge_flags;
                         8'h05: model_inject = value[3:0];
+                        8'h10: model_extent_boundary = value[2:0];
                         default: ;
                     endcase
                     data = model_read(index);
@@ -328,11 +333,12 @@ module tb_vws_config;
         check(inject_runbuf_armed == (model_inject[3] && model_inject[1:0] == 2'd1), "run buffer armed output");
         check(inject_fifo_armed == (model_inject[3] && model_inject[1:0] == 2'd2), "FIFO armed output");
         check(inject_double == model_inject[2], "double output");
+        check(extent_boundary == model_extent_boundary, "extent_boundary output");
     endtask
 
     task automatic read_all();
         logic [63:0] answer;
-        for (int index = 0; index < 17; index++) begin
+        for (int index = 0; index < 18; index++) begin
             transact(8'h01, 8'(index), $urandom, answer);
         end
     endtask
@@ -396,7 +402,7 @@ module tb_vws_config;
         check_outputs();
 
         // Writes of every register, read-only ones included
-        for (int index = 0; index < 17; index++) begin
+        for (int index = 0; index < 18; index++) begin
             transact(8'h02, 8'(index), 32'hFFFF_FFF7, answer);
             check_outputs();
         end
@@ -424,7 +430,7 @@ module tb_vws_config;
             if (($urandom % 10) == 0) begin
                 opcode = 8'($urandom);
             end
-            index = 8'($urandom % 16);
+            index = 8'($urandom % 17);
             if (($urandom % 10) == 0) begin
                 index = 8'($urandom);
             end
