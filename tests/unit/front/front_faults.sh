@@ -6,7 +6,7 @@
 set -u
 
 build=build/rtl_front/faults
-verilator_flags="--binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style"
+verilator_flags="--binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style --output-split-cfuncs 0"
 cells=${FRONT_CELLS:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 
 declare -A sources
@@ -31,7 +31,7 @@ faults=(
     "saturation       config   rtl/vws_config.sv           s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/"
     "flush_register   config   rtl/vws_config.sv           s/request_flush ? 8'h00 : request_register/request_register/"
     "read_only        config   rtl/vws_config.sv           s/(request_register <= INDEX_ERROR_INJECT)/(request_register <= INDEX_CORRECTED_COUNT)/"
-    "granule_end      coalesce rtl/vws_coalesce.sv         s/(arrival_address\[GRANULE_SHIFT-1:0\] == '1) || //"
+    "granule_end      coalesce rtl/vws_coalesce.sv         s/((arrival_address\[GRANULE_SHIFT-1:0\] | ~boundary_mask) == '1) || //"
     "dropped_end      coalesce rtl/vws_coalesce.sv         s/arrival_dropped \&\& arrival_drain_end \&\& (count != '0)/1'b0/"
     "page_credit      coalesce rtl/vws_coalesce.sv         s/outstanding_next < COUNT_BITS'(QUEUE_DEPTH)/outstanding_next <= COUNT_BITS'(QUEUE_DEPTH)/"
     "alloc_handshake  coalesce rtl/vws_coalesce.sv         s/assign alloc_valid    = fire;/assign alloc_valid    = fifo_write_valid;/"
