@@ -7,16 +7,16 @@ sandpiper_vws,bench_one_bin_cycles_per_page,3.122
 sandpiper_vws,bench_sequential_cycles_per_page,1.978
 sandpiper_vws,bench_steady_end_ns,32946.9
 sandpiper_vws,bench_steady_start_ns,3704.8
-sandpiper_vws,cell_area_um2,13056.1
+sandpiper_vws,cell_area_um2,12983.9
 sandpiper_vws,core_area_um2,30935.8
 sandpiper_vws,die_area_um2,32516.3
 sandpiper_vws,excepted_endpoints,246
 sandpiper_vws,exceptions,38
-sandpiper_vws,hold_slack_ns,0.006834
+sandpiper_vws,hold_slack_ns,0.005065
 sandpiper_vws,max_delays_ns,2.25
 sandpiper_vws,period_ns,1.25
-sandpiper_vws,power_mw,59.1268
-sandpiper_vws,setup_slack_ns,0.021451
-sandpiper_vws,synth_cells,81773
-sandpiper_vws,timed_endpoints,92401
-sandpiper_vws,wire_length_um,587790
+sandpiper_vws,power_mw,58.6733
+sandpiper_vws,setup_slack_ns,0.039078
+sandpiper_vws,synth_cells,82004
+sandpiper_vws,timed_endpoints,92092
+sandpiper_vws,wire_length_um,587604
