@@ -17,8 +17,8 @@ that drives a device which splits commands at an aligned 16-page boundary
 writes 4 to EXTENT_BOUNDARY once after each core_clk reset; the reset value
 of 5 keeps version 1.0's 32-page extents. Nothing else at the ports changes:
 the LEF of version 1.1 equals version 1.0's, the pin order is unchanged, and
-the timing models were built again from version 1.1's final database and
-are committed under handoff/.
+the timing models were built from the final database of run 13 and are
+committed under handoff/.
 
 The views that the block is handed over with are listed in the following
 table. Each is built by ``make handoff`` from the final database into
@@ -82,7 +82,7 @@ describe the controllers.
 
 The measured insertion delay and skew are listed in the following table, for
 balancing at the hub. They come from the project's clock check on the
-extracted final block of run 11.
+extracted final block of run 13.
 
 .. list-table::
    :header-rows: 1
@@ -96,39 +96,39 @@ extracted final block of run 11.
    * - func
      - core_clk
      - core
-     - 349
-     - 246
-     - 55
+     - 340
+     - 235
+     - 47
    * - func
      - dev_clk
      - dev
-     - 260
-     - 181
-     - 29
+     - 266
+     - 180
+     - 31
    * - capture
      - core_clk
      - core
-     - 350
-     - 246
-     - 55
+     - 341
+     - 236
+     - 47
    * - capture
      - dev_clk
      - dev
-     - 261
+     - 267
      - 181
-     - 29
+     - 31
    * - shift
      - scan_clk
      - core
-     - 344
-     - 243
-     - 55
+     - 335
+     - 232
+     - 47
    * - shift
      - scan_clk
      - dev
-     - 253
+     - 260
      - 176
-     - 29
+     - 31
 
 The timing models carry the same latency on their clock pins. The hub
 balances each clock to the mean arrival at the block's registers, which is
@@ -209,8 +209,8 @@ inside the block at SS in func mode, on version 1.1's final database (run
 ==================
 
 VDD (0.7 V) and VSS enter on M6 straps across the block. The power at the
-workload activity is 59.1 mW at TT (run 11, typical SRAM views, an estimate).
-The static IR drop inside the block is 0.74 % of VDD and 1.10 % on VSS with
+workload activity is 58.7 mW at TT (run 13, typical SRAM views, an estimate).
+The static IR drop inside the block is 1.13 % of VDD and 0.64 % on VSS with
 the supplies ideal at the M6 pins, which is the share that the block takes
 of the chip's drop budget.
 
@@ -221,15 +221,12 @@ The block is not signed off. The open items, each with its best figure and
 cause, are listed in the README and in signoff/pending. The items that an
 integrator must allow for are:
 
-* the sign-off command's gate-level simulation fails its capture run in the
-  command's own simulator build; the project's stand-in runs every bench run
-  on both netlists and is the gate-level evidence (README, status).
-* hold inside the block is met by 8.3 ps at FF (shift mode) and 8.6 ps in
-  func and capture. Flat timing at a top has read hold inside an asap7 block
-  4 to 6 ps worse than the block alone, so the top should time the block
-  flat or keep that margin.
-* core_clk insertion is 349.8 ps at SS in capture, 0.2 ps under the block's
-  limit; the tree and clock gate stage takes 231.9 ps of it against a stage
+* hold inside the block is met by 5.1 ps at FF (capture mode), 5.7 ps in
+  func and 6.4 ps in shift (run 13). Flat timing at a top has read hold
+  inside an asap7 block 4 to 6 ps worse than the block alone, which would
+  leave -0.9 to +1.1 ps, so the top should time the block flat.
+* core_clk insertion is 341.2 ps at SS in capture, 8.8 ps under the block's
+  limit; the tree and clock gate stage takes 220.9 ps of it against a stage
   budget of 160 ps.
 * the figures that involve the SRAMs rest on typical-only timing views, with
   a 10 % derate, and are estimates.

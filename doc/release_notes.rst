@@ -6,8 +6,77 @@
 Sandpiper-VWS release notes
 ===========================
 
-1 Version 1.1
-=============
+1 Version 1.1, run 13
+=====================
+
+Version 1.1 as handed over is the block of run 13 (runs/13_repairs.rst):
+version 1.1's RTL with the repairs of three defects, laid out anew from the
+RTL. Ports, pin order, outline, register map, IDENT (version byte 0x02),
+clocks, modes, budgets and targets are those of version 1.1 as first
+released. The repairs are the following (interface datasheet, sections
+3.4, 7 and 8):
+
+* resets whose low times do not overlap at the pins are each a reset alone,
+  however close together, so a dev reset just after a core reset's release
+  (or the reverse) keeps the count of pages awaiting completion;
+* a full store (512 victims) closes every open generation whatever the
+  drain registers hold, so no setting can hang the victim stream;
+* a page whose extent FIFO word is uncorrectable is never offered; the dev
+  side stops there until a core_clk reset, whose recovery cuts that extent.
+
+Its sign-off run gave SIGNOFF PASS with 29 checks passing. It is **not
+signed off**: the project's own clock check still fails on the core_clk
+tree stage budget.
+
+1.1 Closed
+----------
+
+The following results hold for run 13:
+
+* function: bench (twelve runs, reset_spacing among them), the ten-bin
+  runs of the repairs, the reference cases, coverage (99.7 % of lines,
+  99.1 % of branches), mutants (28 of 30, 19 of 20), equivalence, the
+  register matching of the rtl check, crossings, the sign-off command's
+  gate-level simulation, the four-state run, the scan shift through all 11
+  chains and the stand-in's 96 runs.
+* throughput: 1.672, 1.569 and 1.587 core cycles per page at
+  EXTENT_BOUNDARY 5, 4 and 0 (at most 2.0).
+* timing: setup (+39.1 ps at SS) and hold (+5.1 ps at FF) in every mode and
+  corner, slew and capacitance, clock slew (31.1 ps at TT), clock skew
+  (46.7 ps core_clk), insertion delay (341.2 ps core_clk, 266.5 ps dev_clk)
+  and the controller pulses (narrowest phase 48.5 %).
+* layout: routing with no violations, DRC on the drawn windows, LVS as far
+  as the kit allows, macros and grid, static IR drop (1.13 % VDD, 0.64 %
+  VSS).
+* hand-off: every view is built, the LEF equals version 1.0's, the models
+  equal the committed ones, the pin order is unchanged, and the read-back in
+  a test top passes 8,512 checks.
+
+1.2 Open
+--------
+
+The open items are listed in the following table, each with its best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Figure in run 13
+     - Cause
+   * - core_clk tree and clock gate stage
+     - 220.9 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps
+     - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
+   * - DRC window coverage
+     - the sign-off run judged 69 of 345 windows; further draws in runs/13_repairs.rst, section 9
+     - the check draws a fifth of the windows per run
+
+2 Version 1.1, run 12
+=====================
+
+Run 12 was version 1.1's first layout, an ECO on version 1.0's final
+database. It has the three defects that run 13 repairs. Its scripts and
+patches run at commit 03fa3cc.
 
 Version 1.1 adds the EXTENT_BOUNDARY register (index 0x10, reset 5), which
 narrows every extent to an aligned range of 2^k pages for devices that split
@@ -24,19 +93,18 @@ their kept guides. The frozen check against version 1.0's final database
 passes: pins, pin order, outline and placement unchanged apart from the 193
 listed removals.
 
-Version 1.1 is the block of run 12 (runs/12_eco_extent_boundary.rst). Its
-sign-off run gave SIGNOFF PASS with 30 checks passing. It is **not signed
-off**: the project's own clock check still fails on the core_clk tree stage
-budget, and run 12 started from version 1.0's final database as run 11 built
+Run 12's sign-off run gave SIGNOFF PASS with 30 checks passing. It was
+not signed off: the project's own clock check failed on the core_clk tree
+stage budget, and run 12 started from version 1.0's final database as run 11 built
 it rather than from the clean rebuild that ``make signoff`` makes, which
 was started and stopped at version 1.0's detailed route by the machine's
 out-of-memory handler. The release run on the same database gave
 SIGNOFF PASS with 31 checks passing.
 
-1.1 Closed
+2.1 Closed
 ----------
 
-The following results hold for version 1.1 (run 12):
+The following results held for run 12:
 
 * function: bench (eleven runs, the boundary run among them), the reference
   cases of version 1.1, coverage (99.7 % of lines, 99.1 % of branches by the
@@ -62,7 +130,7 @@ The following results hold for version 1.1 (run 12):
   on version 1.0's final netlist. Its cause was the bench (run 12, section
   5).
 
-1.2 Open
+2.2 Open
 --------
 
 The open items are listed in the following table, each with its best figure.
@@ -87,7 +155,7 @@ The open items are listed in the following table, each with its best figure.
      - resets run passes on version 1.0's final netlist; the other runs and version 1.1's netlists were not run
      - each run takes about 25 minutes with those models
 
-2 Version 1.0
+3 Version 1.0
 =============
 
 Version 1.0 is the block of run 11: a clean checkout of commit c35dbe4
@@ -108,7 +176,7 @@ runs/10_closing_run.rst), which missed hold by 7.8 ps and insertion delay by
 13.7 ps after its ECO stage routed the clock nets again. The flow at this
 version no longer builds either.
 
-2.1 Closed
+3.1 Closed
 ----------
 
 The following results hold for version 1.0 (runs/11_closing_run.rst):
@@ -127,7 +195,7 @@ The following results hold for version 1.0 (runs/11_closing_run.rst):
 * hand-off: every view is built, the LEF and models equal the committed
   ones, and the read-back in a test top agrees with the block within 0.5 ps on 8,480 checks.
 
-2.2 Open
+3.2 Open
 --------
 
 The open items are listed in the following table, each with its best figure.
@@ -146,7 +214,7 @@ The open items are listed in the following table, each with its best figure.
      - 231.9 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps
      - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
 
-2.3 Rebuilding version 1.0
+3.3 Rebuilding version 1.0
 --------------------------
 
 A clean rebuild of version 1.0 (``make signoff`` on a clean checkout of
@@ -161,7 +229,7 @@ generator sorts each pin's groups from commit 141f15a on (two builds of the
 twelve models are then byte-identical), and version 1.1's models are
 written that way.
 
-3 Rebuilding the views
+4 Rebuilding the views
 ======================
 
 Every view is rebuilt from a checkout by ``make signoff``, which runs

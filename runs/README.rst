@@ -8,7 +8,8 @@ Run table
 
 Each run that decided something has a record beside this table. The file
 signoff.csv beside it is written by ``signoff run --record`` and holds the
-figures of the last recorded sign-off run (run 12, version 1.1). Timing is
+figures of the last recorded sign-off run (run 13, version 1.1 with three
+RTL repairs). Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Figures before the clock tree use ideal clocks and estimated
 wires. The runs are listed in the following table.
@@ -133,3 +134,21 @@ wires. The runs are listed in the following table.
      - 0
      - 0 router violations; sign-off drc passes
      - 463 cells added and 193 removed by the ECO, 32,516 die
+   * - 13 version 1.1 with three RTL repairs, first attempt
+     - d0fdfe6
+     - detailed route (stopped at the ECO stage)
+     - +0.2 (CTS), +2.8 (GRT), +19.2 (routed, extracted)
+     - 0
+     - -1.5 (FF, 2 endpoints, routed)
+     - 0
+     - 0 router violations
+     - 82,004 synthesized cells, 32,516 die; core_clk insertion 378.8 ps at GRT
+   * - 13 version 1.1 with three RTL repairs, resistance-aware global route
+     - d0fdfe6 (flow of 7b28cf9)
+     - GDS, ECO stage and full sign-off
+     - +0.6 (placed), +0.2 (CTS), +0.7 (GRT), +29.2 (routed), +39.1 (after the ECO stage, sign-off)
+     - 0
+     - +5.1 (FF, capture); +5.7 (func), +6.4 (shift)
+     - 0
+     - 0 in both routes; sign-off drc passes
+     - 82,004 synthesized cells, 32,516 die
