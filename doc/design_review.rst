@@ -113,8 +113,8 @@ that covers it. Bench runs are named by their plusargs
    * - S3
      - The count that protects a core reset can be zero while old pages are active: (a) an extent half sent with extent_tready low, (b) a count cleared by an earlier dev reset alone.
      - serious
-     - Recovery ends only when the count is zero and no extent is in progress on the dev side. The count is cleared only by both resets together.
-     - Bench runs test=resets and test=reset_min
+     - Recovery ends only when the count is zero and no extent is in progress on the dev side. The count is cleared only by both resets together, decided from eight dev cycles with both reset pipelines high, so resets that do not overlap at the pins never clear it.
+     - Bench runs test=resets, test=reset_min and test=reset_spacing (a dev reset every half dev cycle from 0 to 8 dev cycles after a core reset's release, and the reverse)
    * - S4
      - A watermark update sent as a pulse during a core reset is lost, and the reset clears the stored watermark, so no generation becomes eligible and the stream stops.
      - serious

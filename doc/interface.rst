@@ -271,14 +271,14 @@ answer is sent. A WRITE to EXTENT_BOUNDARY takes effect as section 5.3 gives.
 3.3 Acceptance
 --------------
 
-victim_tready is low while core_clk logic is in reset and during the
-recovery that follows a core_clk reset (section 8.2). Ingress holds up to
-four beats in its pipeline. A victim waits at the head of ingress, in stream
-order, when the store is full (512 victims held). A victim waits when its bin
-has no free region for its sorter's contents with that victim. The beats behind a waiting beat fill the pipeline, so at most
-three more beats are accepted before victim_tready falls. A malformed beat is
-dropped when it is decoded and takes no place in the pipeline, so it is not
-counted among the three. After a
+victim_tready is low while core_clk logic is in reset and during the recovery
+that follows a core_clk reset (section 8.2). Ingress holds up to four beats
+in its pipeline. A victim waits at the head of ingress, in stream order, when
+the store is full (512 victims held). A victim waits when its bin has no free
+region for its sorter's contents with that victim. The beats behind a waiting
+beat fill the pipeline, so at most three more beats are accepted before
+victim_tready falls. A malformed beat is dropped when it is decoded and takes
+no place in the pipeline, so it is not counted among the three. After a
 configuration beat is accepted, victim_tready stays low until its answer has
 been accepted on the status stream. A bin holds at most 128 victims, fewer
 when earlier closes have left partial runs.
