@@ -24,8 +24,8 @@ released. The repairs are the following (interface datasheet, sections
 * a page whose extent FIFO word is uncorrectable is never offered; the dev
   side stops there until a core_clk reset, whose recovery cuts that extent.
 
-Its sign-off run gave SIGNOFF PASS with 29 checks passing. It is **not
-signed off**: the project's own clock check still fails on the core_clk
+Its sign-off run gave SIGNOFF PASS with 29 checks passing, and the release
+run on the same database SIGNOFF PASS with 30. It is **not signed off**: the project's own clock check still fails on the core_clk
 tree stage budget.
 
 1.1 Closed

@@ -301,3 +301,32 @@ reset a simplification of the model. The unit benches' trial syntheses
 (make unit-front-synth, unit-handoff-synth, unit-sched-synth) were not run.
 The tree stage budget of the clock check stays missed (signoff/pending);
 this run's tree stage is 220.9 ps, against 230.7 ps in run 12.
+
+9 Release run and further DRC draws
+===================================
+
+``signoff run signoff/sandpiper_vws.toml -j 8 --release --out
+build/signoff/release`` ran on commit 3e2ea85 (the recorded figures
+committed) and the same database. Its last line was::
+
+    SIGNOFF PASS sandpiper_vws: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check, which compares the figures with runs/signoff.csv, was
+among the 30.
+
+Further drc draws ran as ``signoff run signoff/sandpiper_vws.toml -j 2
+--only drc --seed N --out build/signoff/drc_seed_N``. Each draws 69 of the
+345 windows. The reports do not name the windows, and the windows of each
+draw were not identified from the window files in this run, so how many
+different windows the draws together covered is not known. Their results
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+   * - sign-off and release runs (default draw)
+     - PASS, 30,360 markers in 15 rules that stock blocks break too, not judged
+   * - seed 1
+     - PASS, 28,956 markers in 16 such rules, not judged

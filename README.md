@@ -37,7 +37,7 @@ Figures that involve the SRAMs rest on their typical-only timing views and the p
 
 ## Status
 
-The sign-off command passes the block: the sign-off run of run 13 (`signoff run signoff/sandpiper_vws.toml --record`, recorded in runs/signoff.csv) gave **SIGNOFF PASS** with 29 checks passing and frozen, antenna, levels, faults and record not applicable. The block is still **not signed off** by the requirements' rule, because the project's own clock check fails on one item, the core_clk tree and clock gate stage (220.9 ps against the specification's 160 ps budget; signoff/pending), while the whole insertion delay (341.2 ps) and skew (46.7 ps) meet their limits. Attempts: builder settings (runs 03 to 05), an own trunk and H-tree (run 07), split gate taps and grouped test enables (run 10); run 13's resistance-aware global route took 10 ps off the stage.
+The sign-off command passes the block: the sign-off run of run 13 (`signoff run signoff/sandpiper_vws.toml --record`, recorded in runs/signoff.csv) gave **SIGNOFF PASS** with 29 checks passing and frozen, antenna, levels, faults and record not applicable. The release run on the same database (`signoff run signoff/sandpiper_vws.toml --release`, commit 3e2ea85) gave **SIGNOFF PASS** with 30 checks passing, the record check among them. The block is still **not signed off** by the requirements' rule, because the project's own clock check fails on one item, the core_clk tree and clock gate stage (220.9 ps against the specification's 160 ps budget; signoff/pending), while the whole insertion delay (341.2 ps) and skew (46.7 ps) meet their limits. Attempts: builder settings (runs 03 to 05), an own trunk and H-tree (run 07), split gate taps and grouped test enables (run 10); run 13's resistance-aware global route took 10 ps off the stage.
 
 Run 13 is version 1.1 with three RTL repairs (runs/13_repairs.rst): resets that do not overlap at the pins are each a reset alone however close together, a full store closes every open generation, and a page whose extent FIFO word is uncorrectable is never offered. Each has a test in the top-level bench that fails on version 1.1's RTL as released (commit 03fa3cc) and passes now. The block was laid out anew from the RTL, from an empty build folder (`make gds` and `make handoff`, then the sign-off run and the own checks with the commands that `make signoff` runs). Version 1.1's first layout, run 12, was an ECO on version 1.0's final database; its scripts and patches (eco/, flow/eco_*) are no longer part of the build and run at commit 03fa3cc.
 
