@@ -294,8 +294,7 @@ again from this run (make port-registers, make unit-cells).
 8 Not run
 =========
 
-The release run and further drc seeds are given in section 9 where they
-finished. The Murphi models were not run again; the protocol they model is
+The release run and the further drc draws are given in section 9. The Murphi models were not run again; the protocol they model is
 unchanged, and their notes now call the unanswered reuse request at a core
 reset a simplification of the model. The unit benches' trial syntheses
 (make unit-front-synth, unit-handoff-synth, unit-sched-synth) were not run.
@@ -316,10 +315,11 @@ among the 30.
 
 Further drc draws ran as ``signoff run signoff/sandpiper_vws.toml -j 2
 --only drc --seed N --out build/signoff/drc_seed_N``. Each draws 69 of the
-345 windows. The reports do not name the windows, and the windows of each
-draw were not identified from the window files in this run, so how many
-different windows the draws together covered is not known. Their results
-are listed in the following table.
+345 windows. The reports do not name the windows, so each window was told
+by the centre of its V1 shapes in its window GDS, rounded to 2 um, by a
+one-off script that is not part of the project. Over the sign-off draw and
+seeds 1 to 5 the draws judged 218 different windows of 345; 127 were not
+judged. The results are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +327,14 @@ are listed in the following table.
    * - Draw
      - Result
    * - sign-off and release runs (default draw)
-     - PASS, 30,360 markers in 15 rules that stock blocks break too, not judged
+     - PASS, 30,360 markers in 15 rules that stock blocks break too, not judged; 69 windows
    * - seed 1
-     - PASS, 28,956 markers in 16 such rules, not judged
+     - PASS, 28,956 markers in 16 such rules, not judged; 47 new windows
+   * - seed 2
+     - PASS, 28,742 markers in 16 such rules, not judged; 37 new windows
+   * - seed 3
+     - PASS, 30,904 markers in 16 such rules, not judged; 26 new windows
+   * - seed 4
+     - PASS, 29,449 markers in 16 such rules, not judged; 21 new windows
+   * - seed 5
+     - PASS, 28,433 markers in 16 such rules, not judged; 18 new windows
