@@ -68,7 +68,7 @@ The open items are listed in the following table, each with its best figure.
      - 220.9 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps
      - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
    * - DRC window coverage
-     - 218 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 5; 127 not judged
+     - 250 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 9; 95 not judged
      - the check draws a fifth of the windows per run, and each seed adds fewer new ones; further seeds were not run
 
 2 Version 1.1, run 12

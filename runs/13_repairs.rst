@@ -318,8 +318,8 @@ Further drc draws ran as ``signoff run signoff/sandpiper_vws.toml -j 2
 345 windows. The reports do not name the windows, so each window was told
 by the centre of its V1 shapes in its window GDS, rounded to 2 um, by a
 one-off script that is not part of the project. Over the sign-off draw and
-seeds 1 to 5 the draws judged 218 different windows of 345; 127 were not
-judged. The results are listed in the following table.
+seeds 1 to 9 the draws judged 250 different windows of 345; 95 were not
+judged. The later seeds added 7 to 9 windows each. The results are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +338,11 @@ judged. The results are listed in the following table.
      - PASS, 29,449 markers in 16 such rules, not judged; 21 new windows
    * - seed 5
      - PASS, 28,433 markers in 16 such rules, not judged; 18 new windows
+   * - seed 6
+     - PASS, 29,420 markers in 14 such rules, not judged; 9 new windows
+   * - seed 7
+     - PASS, 30,684 markers in 15 such rules, not judged; 7 new windows
+   * - seed 8
+     - PASS, 28,915 markers in 16 such rules, not judged; 9 new windows
+   * - seed 9
+     - PASS, 29,212 markers in 16 such rules, not judged; 7 new windows

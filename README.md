@@ -21,7 +21,7 @@ The figures below come from run 13, version 1.1 with the repairs of three RTL de
 | Insertion budget by stage | controller 90, trunk 100, tree and clock gate 160 ps | core_clk 59.3, 61.0 and 220.9 ps at SS (own clock check; the H-tree counted in the tree); dev_clk 60.9, 88.8, 116.8 ps | core_clk tree stage missed |
 | Controller pulses | two per trigger, phases at least 45 % | two per trigger at SS and FF, narrowest phase 48.5 % (own controller simulation) | met |
 | Global route overflow | none | 0 | met |
-| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations in both routes; DRC passes (0 judged markers) on every window drawn: 69 of 345 in the sign-off run, 218 of 345 over it and five further seeds | met where drawn |
+| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations in both routes; DRC passes (0 judged markers) on every window drawn: 69 of 345 in the sign-off run, 250 of 345 over it and nine further seeds | met where drawn |
 | Static IR drop | 3 % per rail | 1.13 % VDD, 0.64 % VSS | met |
 | SLVT share | at most 32 % of cells | 4.3 % (4,035 of 93,505) | met |
 | Size | ceiling 100,000 cells; planned size as measured (specification, section 1.2) | 82,004 synthesized cells | met |
@@ -59,7 +59,7 @@ Own checks and their state for run 13:
 | pin order against the hub order | `make pin-order`, `make pin-order-check` | pass; table unchanged |
 | floorplan and scan targets | `make ci-place` | pass in CI |
 
-Known weaknesses: hold is met by 5.1 ps at FF, and flat timing at a top has read hold inside an asap7 block 4 to 6 ps worse than the block alone (integration datasheet, section 6). The rtl check proves all but 2,077 of 43,653 compare points and rests those on 20,000 random cycles. Three mutants of the sign-off draw survive because no specified use shows them at the ports (specification, section 10). The sign-off run's DRC judges 69 of the die's 345 windows; with five further draws (`--only drc --seed N`, N = 1 to 5, all passing) 218 windows were judged and 127 were not (runs/13_repairs.rst, section 9). Two seeded faults on the extent reader's recovery cut (the cut before the queue drains, the cut without the stop) are caught by no unit scenario; no reachable state was found where they differ, which was reasoned and not proven. The scheduler unit bench models the full-store close but never fills the store, so that rule is exercised by the top-level bench only. The boundary rule is checked at the ports only: when a page's descriptor was read from the store is inferred from victim acceptance and extent output, so a write's window of effect is checked as loosely as those events allow.
+Known weaknesses: hold is met by 5.1 ps at FF, and flat timing at a top has read hold inside an asap7 block 4 to 6 ps worse than the block alone (integration datasheet, section 6). The rtl check proves all but 2,077 of 43,653 compare points and rests those on 20,000 random cycles. Three mutants of the sign-off draw survive because no specified use shows them at the ports (specification, section 10). The sign-off run's DRC judges 69 of the die's 345 windows; with nine further draws (`--only drc --seed N`, N = 1 to 9, all passing) 250 windows were judged and 95 were not (runs/13_repairs.rst, section 9). Two seeded faults on the extent reader's recovery cut (the cut before the queue drains, the cut without the stop) are caught by no unit scenario; no reachable state was found where they differ, which was reasoned and not proven. The scheduler unit bench models the full-store close but never fills the store, so that rule is exercised by the top-level bench only. The boundary rule is checked at the ports only: when a page's descriptor was read from the store is inferred from victim acceptance and extent output, so a write's window of effect is checked as loosely as those events allow.
 
 ## Layout of the repository
 
