@@ -20,9 +20,12 @@ patches in eco/extent_boundary/, now stands in rtl/ and tb/ with the
 repairs. The ECO scripts and patches stay in the tree and run at commit
 03fa3cc.
 
-``make signoff`` ran from an empty build folder with 8 threads, with the
-RTL of commit d0fdfe6 and the flow of commit 7b28cf9 (the first attempt,
-section 4, used the flow of d0fdfe6 up to the detailed route).
+``make gds`` and ``make handoff`` ran from an empty build folder with 8
+threads, with the RTL of commit d0fdfe6 and the flow of commit 7b28cf9 (the
+first attempt, section 4, used the flow of d0fdfe6 up to the detailed
+route, and the run went on from its global route stage). The sign-off run
+and the own checks were then started with the commands that ``make
+signoff`` runs.
 
 2 Defects and repairs
 =====================
