@@ -92,6 +92,9 @@ module vws_extent_reader
     logic [QUEUE_BITS-1:0]       queue_head;
     logic [QUEUE_BITS-1:0]       queue_tail;
     logic [QUEUE_BITS:0]         queue_count;
+    logic                        head_last;
+    logic                        head_ready;
+    logic                        cut_last;
     logic                        pop_allowed;
     logic                        pop;
 
@@ -109,7 +112,6 @@ module vws_extent_reader
     logic                        word_usable;
     logic                        word_bad;
     logic                        stopped;
-    logic                        cutting;
     logic                        joint_reset;
 
     // ========================================================================
@@ -171,7 +173,8 @@ module vws_extent_reader
 
     // A word with an uncorrectable page or frame half is never queued. Reading
     // stops at it until the drop that ends a core_clk recovery, so its page
-    // and every page behind it stay off the extent stream.
+    // and every page behind it stay off the extent stream. The page queued
+    // before it, if its extent goes on, leaves with last set (see the queue).
     assign word_bad    = word_usable && (page_uncorrectable || frame_uncorrectable);
     assign word_accept = word_usable && !word_bad;
 
@@ -183,11 +186,6 @@ module vws_extent_reader
             stopped <= 1'b1;
         end
     end
-
-    // In recovery an extent stopped at such a word cannot be finished. It is
-    // cut once the pages read before that word have left the port, and
-    // recovery then drops the rest of the FIFO as usual.
-    assign cutting = recovery && stopped && !output_valid && (queue_count == '0);
 
     assign reserved = (QUEUE_BITS+2)'(read_valid) + (QUEUE_BITS+2)'(word_valid) + (QUEUE_BITS+2)'(queue_count);
     assign issue    = !dev_reset
@@ -246,7 +244,7 @@ module vws_extent_reader
         else if (dev_reset) begin
             decoded_extents <= handed_next;
         end
-        else if (word_accept && decoded_last) begin
+        else if ((word_accept && decoded_last) || (pop && cut_last)) begin
             decoded_extents <= decoded_extents + COUNT_BITS'(1);
         end
     end
@@ -304,13 +302,25 @@ module vws_extent_reader
     // Page queue
     // ========================================================================
 
-    // Reads are issued only against free places, four for full rate
+    // A page that does not end its extent leaves only once the word behind it
+    // has been decoded and found usable: in the cycle in which that word is
+    // queued, or later. If reading stopped at that word instead, the page is
+    // the last one of its extent that can be handed off, and it leaves with
+    // last set, so that every extent begun on the port ends with
+    // extent_tlast. The extent is then counted as read whole and handed off
+    // as usual; the FIFO words left behind it are dropped by the recovery
+    // that the uncorrectable word calls for. Reads are issued only against
+    // free places, four for full rate.
+    assign head_last   = queue_page[queue_head][PAGE_BITS-1];
+    assign cut_last    = stopped && (queue_count == (QUEUE_BITS+1)'(1)) && !head_last;
+    assign head_ready  = head_last || (queue_count > (QUEUE_BITS+1)'(1)) || word_accept || stopped;
     assign pop_allowed = clean || (extent_open && !output_holds_last && !beat_last);
-    assign page_valid  = (queue_count != '0) && pop_allowed;
+    assign page_valid  = (queue_count != '0) && head_ready && pop_allowed;
     assign pop         = page_valid && page_ready;
 
     // Queue head to the output slice
-    assign {page_last, page_tag, page_frame, page_address} = queue_page[queue_head];
+    assign {page_tag, page_frame, page_address} = queue_page[queue_head][PAGE_BITS-2:0];
+    assign page_last = head_last || cut_last;
 
     // Queue places
     always_ff @(posedge dev_clock) begin
@@ -340,7 +350,9 @@ module vws_extent_reader
     // Kept through a dev_clk reset alone. The drop at the end of a core_clk
     // recovery returns it to zero. The port may still hand off an extent in
     // the first cycle of a dev_clk reset, so the open pages are cleared only
-    // once extent_tvalid is low.
+    // once extent_tvalid is low. An extent ended before an uncorrectable word
+    // moves the position to that word, short of where core_clk freed it to;
+    // reading stays stopped there until the drop.
     assign committed_next = beat_last ? committed_position + open_pages + POSITION_BITS'(1) : committed_position;
     assign handed_next    = handed_extents + COUNT_BITS'(beat_last);
 
@@ -358,7 +370,7 @@ module vws_extent_reader
             if (beat_last) begin
                 open_pages <= '0;
             end
-            else if ((dev_reset && !output_valid) || cutting) begin
+            else if (dev_reset && !output_valid) begin
                 open_pages <= '0;
             end
             else if (beat_taken) begin

@@ -686,8 +686,8 @@ module sandpiper_vws_tb;
     bit           extent_manual;
     bit           extent_manual_ready;
 
-    // Set from the stop at an uncorrectable extent FIFO word until the
-    // recovery that cuts its extent
+    // Set from the stop at an uncorrectable extent FIFO word until the end of
+    // the recovery that the controller starts for it
     bit           stream_stopped;
 
     // Last page on the extent stream and the history indices that it may
@@ -777,9 +777,15 @@ module sandpiper_vws_tb;
         end
     endfunction
 
+    // The extent stream follows the AXI4-Stream rules: a packet ends at
+    // extent_tlast or at a dev_clk reset, and nothing else. The hub sees only
+    // the stream and dev_rst_n, so a core_clk recovery ends no extent: one
+    // still open goes on with the next beat, whose page must follow it.
     function automatic void recovery_over(real now);
-        if (stream_stopped && extent_open && !reset_both)
-            drop_open_extent();
+        if (!reset_both)
+            `EXPECT(EXTENT_SHAPE, !extent_open,
+                    ("recovery ended with an extent of %0d pages open on the extent stream without extent_tlast",
+                     extent_pages.size()))
         stream_stopped = 1'b0;
         `EXPECT(RECOVERY, old_open == 0,
                 ("victim_tready high while %0d pages from before the reset are not completed", old_open))
@@ -3384,12 +3390,17 @@ module sandpiper_vws_tb;
         int handed;
         count = last - first + 1;
 
-        // Stop at the lost word
+        // Stop at the lost word. The pages before it must form a whole extent
+        // on the stream, its last page with extent_tlast; the stream then
+        // stays silent until the core_clk reset.
         wait_pages_settled(400);
         offered = seen_count(first, last);
         if (offered < count) begin
             error_settle(FIFO_ERROR_BIT, $realtime);
             stream_stopped = 1'b1;
+            `EXPECT(EXTENT_SHAPE, !extent_open,
+                    ("%0d pages before an uncorrectable extent FIFO word left without extent_tlast on the last of them",
+                     extent_pages.size()))
         end
         else begin
             error_must[FIFO_ERROR_BIT] = NEVER;
@@ -3441,6 +3452,7 @@ module sandpiper_vws_tb;
     task automatic test_secded();
         /*verilator no_inline_task*/
         int offered;
+        int first_page;
         int middle;
         int last_page;
         completion_delay_low  = 10.0;
@@ -3456,18 +3468,22 @@ module sandpiper_vws_tb;
         error_case(TARGET_RUN_BUFFER, 1'b0);
 
         phase("Extent FIFO double error along an extent");
-        middle    = 0;
-        last_page = 0;
+        first_page = 0;
+        middle     = 0;
+        last_page  = 0;
         for (int delay = 16; delay <= 64; delay++) begin
             lost_word_in_extent(delay, offered);
             $display("NOTE injection %0d cycles after the watermark: %0d of 32 pages offered", delay, offered);
+            if (offered == 0)
+                first_page++;
             if (offered > 0 && offered < 31)
                 middle++;
             if (offered == 31)
                 last_page++;
         end
-        `EXPECT(ERROR_CODES, middle > 0 && last_page > 0,
-                ("the sweep stopped %0d extents part way and %0d at the last page", middle, last_page))
+        `EXPECT(ERROR_CODES, first_page > 0 && middle > 0 && last_page > 0,
+                ("the sweep stopped %0d extents at the first page, %0d part way and %0d at the last page",
+                 first_page, middle, last_page))
         final_checks();
     endtask
 

@@ -114,12 +114,12 @@ unit-handoff-system:
 # ----------------------------------------------------------------------------
 
 HANDOFF_SYNTH := $(HANDOFF_BUILD)/synth
-HANDOFF_LIB   := $(HANDOFF_PLATFORM)/lib/NLDM
+HANDOFF_UNIT_LIB := $(HANDOFF_PLATFORM)/lib/NLDM
 HANDOFF_LEFS  := $(HANDOFF_PLATFORM)/lef
 HANDOFF_LOGIC := SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120
 
 HANDOFF_SYNTH_ENV = HANDOFF_LIBERTY="$(HANDOFF_SYNTH)/seq.lib $(foreach name,$(HANDOFF_LOGIC),$(HANDOFF_SYNTH)/$(name).lib)" \
-    HANDOFF_MACROS=$(HANDOFF_LIB)/fakeregfile_64x64.lib \
+    HANDOFF_MACROS=$(HANDOFF_UNIT_LIB)/fakeregfile_64x64.lib \
     HANDOFF_LEF="$(HANDOFF_LEFS)/asap7_tech_1x_201209.lef $(HANDOFF_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef $(HANDOFF_LEFS)/fakeregfile_64x64.lef" \
     HANDOFF_RC=$(HANDOFF_PLATFORM)/setRC.tcl
 
@@ -137,8 +137,8 @@ endef
 
 unit-handoff-synth:
 	mkdir -p $(HANDOFF_SYNTH)
-	cp $(HANDOFF_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(HANDOFF_SYNTH)/seq.lib
-	for name in $(HANDOFF_LOGIC); do zcat $(HANDOFF_LIB)/asap7sc7p5t_$$name.lib.gz > $(HANDOFF_SYNTH)/$$name.lib; done
+	cp $(HANDOFF_UNIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(HANDOFF_SYNTH)/seq.lib
+	for name in $(HANDOFF_LOGIC); do zcat $(HANDOFF_UNIT_LIB)/asap7sc7p5t_$$name.lib.gz > $(HANDOFF_SYNTH)/$$name.lib; done
 	$(call HANDOFF_SYNTH_UNIT,inflight,$(HANDOFF_INFLIGHT),1250)
 	$(call HANDOFF_SYNTH_UNIT,extent_fifo,$(HANDOFF_FIFO),1000)
 	$(call HANDOFF_SYNTH_UNIT,extent_out,$(HANDOFF_OUT),1000)
