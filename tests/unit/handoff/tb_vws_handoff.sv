@@ -275,6 +275,7 @@ module tb_vws_handoff;
     bit                      extent_open [$];
     int                      extent_origin [$];
     bit                      extent_handed [$];
+    int                      pages_handed_before [$];
     int                      current_epoch;
     int                      next_expected;
     int                      live_epoch;
@@ -301,8 +302,10 @@ module tb_vws_handoff;
     bit                      reset_seen;
     int                      pages_written;
     int                      writer_source;
+    int                      writer_skip;
     int                      inject_page;
     int                      resend_queue [$];
+    int                      resend_skip [$];
     int                      extents_settled;
     int                      extents_resent;
     bit                      writer_recovering;
@@ -348,6 +351,7 @@ module tb_vws_handoff;
                 current_epoch = current_epoch + 1;
                 if (busy && writer_source >= 0) begin
                     resend_queue.push_front(writer_source);
+                    resend_skip.push_front(writer_skip);
                 end
             end
             busy = 1'b0;
@@ -367,13 +371,14 @@ module tb_vws_handoff;
                 extent_open.push_back(1'b0);
                 extent_origin.push_back(writer_source >= 0 ? extent_origin[writer_source] : extent_first.size() - 1);
                 extent_handed.push_back(1'b0);
+                pages_handed_before.push_back(0);
                 extents_resent = extents_resent + (writer_source >= 0 ? 1 : 0);
                 busy = 1'b0;
             end
             else begin
                 address = address + 1;
                 if (writer_source >= 0) begin
-                    frame = page_frame_list[extent_first[writer_source] + page_address_list.size() - writer_first];
+                    frame = page_frame_list[extent_first[writer_source] + writer_skip + page_address_list.size() - writer_first];
                 end
                 else begin
                     frame = new_frame();
@@ -384,12 +389,14 @@ module tb_vws_handoff;
         end
         reset_seen = reset;
 
-        // The controller sends again every extent not handed off before a
-        // recovery, ahead of new victims
+        // The controller sends again every page not handed off before a
+        // recovery, ahead of new victims: the whole extent, or the pages
+        // behind those handed off in an extent ended at an uncorrectable word
         if (writer_recovering && recovering === 1'b0) begin
             while (extents_settled < extent_first.size() && extent_epoch[extents_settled] < current_epoch) begin
                 if (!extent_handed[extent_origin[extents_settled]]) begin
                     resend_queue.push_back(extents_settled);
+                    resend_skip.push_back(pages_handed_before[extents_settled]);
                 end
                 extents_settled = extents_settled + 1;
             end
@@ -399,12 +406,14 @@ module tb_vws_handoff;
         if (!busy && !reset && !writer_recovering && (resend_queue.size() != 0 || (writer_enable && writer_budget != 0))) begin
             if (resend_queue.size() != 0) begin
                 writer_source = resend_queue.pop_front();
-                length = extent_length[writer_source];
-                address = page_address_list[extent_first[writer_source]];
-                frame = page_frame_list[extent_first[writer_source]];
+                writer_skip = resend_skip.pop_front();
+                length = extent_length[writer_source] - writer_skip;
+                address = page_address_list[extent_first[writer_source] + writer_skip];
+                frame = page_frame_list[extent_first[writer_source] + writer_skip];
             end
             else begin
                 writer_source = -1;
+                writer_skip = 0;
                 length = $urandom_range(length_maximum, length_minimum);
                 base = {$urandom(), $urandom()};
                 base[4:0] = 5'($urandom_range(32 - length, 0));
@@ -501,14 +510,24 @@ module tb_vws_handoff;
         return match;
     endfunction
 
+    // The beats taken end the extent early, at the page before an
+    // uncorrectable word: its pages read before the word, with extent_tlast
+    // on the last of them
+    function automatic bit beats_cut(int extent);
+        return beat_address.size() >= 1 && beat_address.size() < extent_length[extent]
+               && beats_match(extent, beat_address.size())
+               && page_error_list[extent_first[extent] + beat_address.size()] == 2'd2;
+    endfunction
+
     task automatic hand_off();
         int expected;
         int first;
+        bit cut;
 
         // Extents older than the last recovery are dropped, except the one
         // that was open on the port when that recovery started
         while (next_expected < extent_first.size() && extent_epoch[next_expected] < live_epoch) begin
-            if (extent_open[next_expected] && beats_match(next_expected, extent_length[next_expected])) begin
+            if (extent_open[next_expected] && (beats_match(next_expected, extent_length[next_expected]) || beats_cut(next_expected))) begin
                 break;
             end
             next_expected = next_expected + 1;
@@ -519,13 +538,22 @@ module tb_vws_handoff;
             return;
         end
         first = extent_first[expected];
-        check(beats_match(expected, extent_length[expected]), $sformatf("extent %0d differs: %0d pages, expected %0d from address %h",
+
+        cut = beats_cut(expected);
+        check(cut || beats_match(expected, extent_length[expected]), $sformatf("extent %0d differs: %0d pages, expected %0d from address %h",
                                                expected, beat_address.size(), extent_length[expected], page_address_list[first]));
         if (extent_epoch[expected] < current_epoch) begin
             old_extents_finished = old_extents_finished + 1;
         end
         check(!extent_handed[extent_origin[expected]], $sformatf("pages of extent %0d handed off twice", extent_origin[expected]));
-        extent_handed[extent_origin[expected]] = 1'b1;
+        if (cut) begin
+            check(pages_handed_before[expected] == 0, $sformatf("extent %0d cut twice", expected));
+            pages_handed_before[expected] = beat_address.size();
+            extents_cut = extents_cut + 1;
+        end
+        else begin
+            extent_handed[extent_origin[expected]] = 1'b1;
+        end
         for (int index = 0; index < beat_address.size(); index++) begin
             pending_tag.push_back(beat_tag[index]);
             pending_due.push_back(dev_cycle + $urandom_range(completion_delay_maximum, completion_delay_minimum));
@@ -563,16 +591,12 @@ module tb_vws_handoff;
             end
         end
 
-        // End of a recovery: an extent still open was cut before an
-        // uncorrectable word, and no extent from before the reset follows
+        // End of a recovery: the stream ends an extent only with
+        // extent_tlast or a dev_clk reset, so none may be open here, and no
+        // extent from before the reset follows
         if (recovery === 1'b0 && recovery_previous) begin
             if (beat_address.size() != 0) begin
-                check(next_expected < extent_first.size()
-                      && beat_address.size() < extent_length[next_expected]
-                      && beats_match(next_expected, beat_address.size())
-                      && page_error_list[extent_first[next_expected] + beat_address.size()] == 2'd2,
-                      $sformatf("recovery ended with %0d pages of an extent open and no uncorrectable word behind them", beat_address.size()));
-                extents_cut = extents_cut + 1;
+                check(1'b0, $sformatf("recovery ended with %0d pages of an extent open without extent_tlast", beat_address.size()));
                 beat_address.delete();
                 beat_frame.delete();
                 beat_tag.delete();
