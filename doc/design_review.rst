@@ -53,8 +53,8 @@ that covers it. Bench runs are named by their plusargs
    * - L1
      - A core reset alone clears the in-flight table while the device still writes a frame. A reuse request then answers free, a stale completion clears a newer entry, and an extent cut mid-way joins the next one without TLAST.
      - serious
-     - Hand-off at the accepted TLAST beat, whole extents across the FIFO, and a dev side count of pages handed off and not completed. Until recovery ends, reuse answers hold, nothing is allocated and completions are dropped.
-     - Bench runs test=resets and test=reset_min
+     - Hand-off at the accepted TLAST beat, whole extents across the FIFO, and a dev side count of pages handed off and not completed. Until recovery ends, reuse answers hold, nothing is allocated and completions are dropped. Every extent begun on the stream ends with TLAST unless a dev_clk reset cuts it; at an uncorrectable extent FIFO word the page before it carries TLAST.
+     - Bench runs test=resets, test=reset_min and test=secded (an uncorrectable extent FIFO word at the first, a middle and the last page of a 32-page extent); the bench's hub ends a packet only at TLAST or a dev_clk reset
    * - L2
      - A dev reset alone drops queued pages whose entries stay held, so the table fills and the stream stops.
      - serious
@@ -175,6 +175,9 @@ yet.
    * - L1, S3, S7
      - hand-off unit tests core_reset, both_reset, mixed and sweep (330 resets across one crossing); first Murphi model
      - pass
+   * - L1
+     - bench run test=secded at six and ten bins (an uncorrectable extent FIFO word swept from the first to the last page of a 32-page extent; every packet on the extent stream must end with TLAST); hand-off unit test double_error (first, middle and last page, with the port open and held)
+     - pass at commit 9e242d7; both fail on the RTL of run 13 (an extent left open without TLAST at the end of recovery)
    * - L2, S2
      - hand-off unit test dev_reset (resets mid-extent, extent resent whole, nothing lost)
      - pass

@@ -371,10 +371,12 @@ than the one before) inside one aligned range of 2^k pages, where k is the
 boundary setting held in EXTENT_BOUNDARY (section 5.3). At the reset value
 of 5 the range is the 32-page granule. extent_tlast is high on its last
 page. A page is handed off when the beat that carries
-extent_tlast of its extent is accepted. The hub discards an extent cut by a
-reset before its extent_tlast. extent_tvalid stays high from the first page
-of an extent to its last, except while the dev side finishes an extent during
-a core_clk reset and after an uncorrectable extent FIFO word (section 7).
+extent_tlast of its extent is accepted. Every extent that the block begins
+ends with a page that carries extent_tlast, unless a dev_clk reset cuts it;
+the hub discards an extent so cut. extent_tvalid stays high from the first
+page of an extent to its last, except while the dev side finishes an extent
+during a core_clk reset, and for up to one cycle before the last page of an
+extent that ends at an uncorrectable extent FIFO word (section 7).
 
 5.2 Completion
 --------------
@@ -397,7 +399,8 @@ that share its block address bits [39:k]. The values 6 and 7 act as 5, and
 k = 0 makes every page an extent of its own. A page ends its extent only when
 the next page's address is not its address plus one, when its address is the
 last of its aligned range, when the next page's address is the first of its
-aligned range, or at the end of a drain.
+aligned range, at the end of a drain, or when the extent FIFO word of the
+next page is uncorrectable (section 7).
 
 Each page takes the value of k in force when its descriptor is read from the
 store. Pages are read from the store in the order in which they leave on the
@@ -551,7 +554,7 @@ the following table.
      - the entry is dropped, counted, ERROR_STATUS bit 1; its store slot stays allocated until the next core_clk reset
    * - extent FIFO (page word)
      - corrected, ERROR_STATUS bit 6
-     - the page is not offered, and no later page is offered until a core_clk reset, ERROR_STATUS bit 2; the recovery after that reset cuts the page's extent before it (section 8.2)
+     - the page and every later page are not offered until a core_clk reset, ERROR_STATUS bit 2; the pages of its extent before it form an extent of their own, whose last page carries extent_tlast, and are handed off and completed as usual
 
 A double error is a fatal condition for the block. The controller is expected
 to read ERROR_STATUS and reset the core_clk domain.
@@ -603,11 +606,11 @@ stored watermark. reuse_request_ready is low during it.
 
 The dev side finishes the extent that it had started, if any, and drops the
 rest of the extent FIFO. Where reading had stopped at an uncorrectable extent
-FIFO word (section 7), the extent cannot be finished. The dev side then
-offers the pages read before that word and cuts the extent after them,
-without extent_tlast. It keeps, in its own domain, the count of pages
-handed off and not completed, and drops every completion, counting the
-count down, until the count reaches zero. Recovery ends when the count is
+FIFO word (section 7), the extent of the pages before that word ends with
+extent_tlast on the last of them, before the reset or during it, and the
+word and every word behind it are dropped. The dev side keeps, in its own
+domain, the count of pages handed off and not completed, and drops every
+completion, counting the count down, until the count reaches zero. Recovery ends when the count is
 zero and no extent is in progress on the dev side.
 
 Until recovery ends, victim_tready stays low, every reuse request is
@@ -621,7 +624,7 @@ The controller then sends again every victim whose extent it has not seen
 handed off, before any new victim, and keeps victims of one address in their
 original order. A dev_clk reset during recovery drops the extent that the dev
 side was finishing, and its victims are among those sent again, as are the
-victims of an extent cut at an uncorrectable word.
+victims of the pages from an uncorrectable extent FIFO word on.
 
 8.3 Reset of dev_clk alone
 --------------------------

@@ -340,10 +340,15 @@ extent only when a whole one is available, finds its end from the stored last
 bit, and counts extents handed off, which it crosses back. The core side keeps
 its own record of extent lengths, so that it knows how many words each
 handed-off extent frees. The dev side therefore sees only whole extents, and
-the FIFO frees words only at hand-off. A word whose page or frame half is
-uncorrectable is not queued, and the reader stops at it until the drop at
-the end of a core_clk recovery. In that recovery the pages read before it
-leave the port and the extent is cut after them.
+the FIFO frees words only at hand-off. A page that does not end its extent
+leaves the reader's queue only once the word behind it has been decoded and
+found usable. A word whose page or frame half is uncorrectable is not
+queued, and the reader stops at it until the drop at the end of a core_clk
+recovery. The page queued before it, if its extent goes on, leaves with the
+last bit set, so the pages read before the word form a whole extent with
+extent_tlast on its last page, which is handed off and counted as usual;
+the core side frees that extent's recorded length, and the dev side reads
+nothing more until the drop clears both sides' counts.
 
 The SEC-DED code of every memory is the extended Hamming code of the same
 case study (section 3.3), with an overall parity bit, in a systematic layout
