@@ -17,7 +17,7 @@ that drives a device which splits commands at an aligned 16-page boundary
 writes 4 to EXTENT_BOUNDARY once after each core_clk reset; the reset value
 of 5 keeps version 1.0's 32-page extents. Nothing else at the ports changes:
 the LEF of version 1.1 equals version 1.0's, the pin order is unchanged, and
-the timing models were built from the final database of run 13 and are
+the timing models were built from the final database of run 14 and are
 committed under handoff/.
 
 The views that the block is handed over with are listed in the following
@@ -82,7 +82,7 @@ describe the controllers.
 
 The measured insertion delay and skew are listed in the following table, for
 balancing at the hub. They come from the project's clock check on the
-extracted final block of run 13.
+extracted final block of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -96,39 +96,39 @@ extracted final block of run 13.
    * - func
      - core_clk
      - core
-     - 340
-     - 235
-     - 47
+     - 348
+     - 243
+     - 56
    * - func
      - dev_clk
      - dev
-     - 266
-     - 180
-     - 31
+     - 268
+     - 183
+     - 34
    * - capture
      - core_clk
      - core
-     - 341
-     - 236
-     - 47
+     - 349
+     - 243
+     - 56
    * - capture
      - dev_clk
      - dev
-     - 267
-     - 181
-     - 31
+     - 269
+     - 184
+     - 34
    * - shift
      - scan_clk
      - core
-     - 335
-     - 232
-     - 47
+     - 342
+     - 239
+     - 56
    * - shift
      - scan_clk
      - dev
-     - 260
-     - 176
-     - 31
+     - 259
+     - 178
+     - 34
 
 The timing models carry the same latency on their clock pins. The hub
 balances each clock to the mean arrival at the block's registers, which is
@@ -209,8 +209,8 @@ inside the block at SS in func mode, on version 1.1's final database (run
 ==================
 
 VDD (0.7 V) and VSS enter on M6 straps across the block. The power at the
-workload activity is 58.7 mW at TT (run 13, typical SRAM views, an estimate).
-The static IR drop inside the block is 1.13 % of VDD and 0.64 % on VSS with
+workload activity is 58.9 mW at TT (run 14, typical SRAM views, an estimate).
+The static IR drop inside the block is 0.55 % of VDD and 0.83 % on VSS with
 the supplies ideal at the M6 pins, which is the share that the block takes
 of the chip's drop budget.
 
@@ -221,12 +221,12 @@ The block is not signed off. The open items, each with its best figure and
 cause, are listed in the README and in signoff/pending. The items that an
 integrator must allow for are:
 
-* hold inside the block is met by 5.1 ps at FF (capture mode), 5.7 ps in
-  func and 6.4 ps in shift (run 13). Flat timing at a top has read hold
-  inside an asap7 block 4 to 6 ps worse than the block alone, which would
-  leave -0.9 to +1.1 ps, so the top should time the block flat.
-* core_clk insertion is 341.2 ps at SS in capture, 8.8 ps under the block's
-  limit; the tree and clock gate stage takes 220.9 ps of it against a stage
+* hold inside the block is met by 6.7 ps at FF in every mode (run 14). Flat
+  timing at a top has read hold inside an asap7 block 4 to 6 ps worse than
+  the block alone, which would leave +0.7 to +2.7 ps, so the top should time
+  the block flat.
+* core_clk insertion is 348.6 ps at SS in capture, 1.4 ps under the block's
+  limit; the tree and clock gate stage takes 229.1 ps of it against a stage
   budget of 160 ps.
 * the figures that involve the SRAMs rest on typical-only timing views, with
   a 10 % derate, and are estimates.

@@ -300,7 +300,8 @@ again from this run (make port-registers, make unit-cells).
 The release run and the further drc draws are given in section 9. The Murphi models were not run again; the protocol they model is
 unchanged, and their notes now call the unanswered reuse request at a core
 reset a simplification of the model. The unit benches' trial syntheses
-(make unit-front-synth, unit-handoff-synth, unit-sched-synth) were not run.
+(make unit-front-synth, unit-handoff-synth; the scheduler units have none)
+were not run.
 The tree stage budget of the clock check stays missed (signoff/pending);
 this run's tree stage is 220.9 ps, against 230.7 ps in run 12.
 

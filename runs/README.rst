@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something has a record beside this table. The file
 signoff.csv beside it is written by ``signoff run --record`` and holds the
-figures of the last recorded sign-off run (run 13, version 1.1 with three
+figures of the last recorded sign-off run (run 14, version 1.1 with four
 RTL repairs). Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Figures before the clock tree use ideal clocks and estimated
@@ -152,3 +152,12 @@ wires. The runs are listed in the following table.
      - 0
      - 0 in both routes; sign-off drc passes
      - 82,004 synthesized cells, 32,516 die
+   * - 14 version 1.1, extent ended before an uncorrectable FIFO word with TLAST
+     - 9e242d7 (flow of 7b28cf9)
+     - GDS, ECO stage and full sign-off
+     - +0.3 (placed), +0.7 (CTS), +8.4 (GRT), +11.2 (routed), +10.2 (after the ECO stage, sign-off)
+     - 0
+     - +6.7 (FF, every mode)
+     - 0
+     - 0 in both routes; sign-off drc passes
+     - 82,057 synthesized cells, 32,516 die; core_clk insertion 348.6 ps
