@@ -6,12 +6,82 @@
 Sandpiper-VWS release notes
 ===========================
 
-1 Version 1.1, run 13
+1 Version 1.1, run 14
 =====================
 
-Version 1.1 as handed over is the block of run 13 (runs/13_repairs.rst):
-version 1.1's RTL with the repairs of three defects, laid out anew from the
-RTL. Ports, pin order, outline, register map, IDENT (version byte 0x02),
+Version 1.1 as handed over is the block of run 14 (runs/14_extent_tlast.rst):
+run 13's RTL with the extent reader repaired, laid out anew from the RTL.
+Ports, pin order, outline, register map, IDENT (version byte 0x02), clocks,
+modes, budgets and targets are unchanged. The repairs since version 1.1 was
+first released are the following (interface datasheet, sections 3.4, 5.1,
+7 and 8):
+
+* resets whose low times do not overlap at the pins are each a reset alone,
+  however close together, so a dev reset just after a core reset's release
+  (or the reverse) keeps the count of pages awaiting completion (run 13);
+* a full store (512 victims) closes every open generation whatever the
+  drain registers hold, so no setting can hang the victim stream (run 13);
+* a page whose extent FIFO word is uncorrectable, and every page after it,
+  is not offered until a core_clk reset; the pages of its extent before it
+  form an extent of their own whose last page carries extent_tlast, so every
+  extent that the block begins on the extent stream ends with extent_tlast
+  unless a dev_clk reset cuts it (run 14).
+
+Its sign-off run gave SIGNOFF PASS with 29 checks passing, and the release
+run on the same database SIGNOFF PASS with 30. It is **not signed
+off**: the project's own clock check still fails on the core_clk tree stage
+budget.
+
+1.1 Closed
+----------
+
+The following results hold for run 14:
+
+* function: bench (twelve runs), the ten-bin runs of the repairs, the
+  reference cases, coverage (99.8 % of lines, 99.3 % of branches), mutants
+  (28 of 30, 19 of 20), equivalence, the register matching of the rtl
+  check, crossings, the sign-off command's gate-level simulation, the
+  four-state run, the scan shift through all 11 chains and the stand-in's 96
+  runs.
+* throughput: 1.672, 1.569 and 1.587 core cycles per page at
+  EXTENT_BOUNDARY 5, 4 and 0 (at most 2.0).
+* timing: setup (+10.2 ps at SS) and hold (+6.7 ps at FF) in every mode and
+  corner, slew and capacitance, clock slew (31.8 ps at TT), clock skew
+  (55.8 ps core_clk), insertion delay (348.6 ps core_clk, 269.2 ps dev_clk)
+  and the controller pulses (narrowest phase 48.7 %).
+* layout: routing with no violations, DRC on the drawn windows, LVS as far
+  as the kit allows, macros and grid, static IR drop (0.55 % VDD, 0.83 %
+  VSS).
+* hand-off: every view is built, the LEF equals version 1.0's, the models
+  equal the committed ones, the pin order is unchanged, and the read-back in
+  a test top passes 8,488 checks.
+
+1.2 Open
+--------
+
+The open items are listed in the following table, each with its best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Figure in run 14
+     - Cause
+   * - core_clk tree and clock gate stage
+     - 229.1 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps, by 1.4 ps
+     - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
+   * - DRC window coverage
+     - 69 of 345 windows judged by the sign-off draw, all passing; further draws in runs/14_extent_tlast.rst, section 9
+     - the check draws a fifth of the windows per run, and each seed adds fewer new ones
+
+2 Version 1.1, run 13
+=====================
+
+Run 13 (runs/13_repairs.rst) was version 1.1's RTL with the repairs of
+three defects, laid out anew from the RTL. It has the extent stream defect
+that run 14 repairs: the pages before an uncorrectable extent FIFO word left
+without extent_tlast, so the next extent continued their packet. Ports, pin order, outline, register map, IDENT (version byte 0x02),
 clocks, modes, budgets and targets are those of version 1.1 as first
 released. The repairs are the following (interface datasheet, sections
 3.4, 7 and 8):
@@ -21,17 +91,18 @@ released. The repairs are the following (interface datasheet, sections
   (or the reverse) keeps the count of pages awaiting completion;
 * a full store (512 victims) closes every open generation whatever the
   drain registers hold, so no setting can hang the victim stream;
-* a page whose extent FIFO word is uncorrectable is never offered; the dev
-  side stops there until a core_clk reset, whose recovery cuts that extent.
+* a page whose extent FIFO word is uncorrectable is never offered; the
+  pages of its extent before it were left without extent_tlast, which run 14
+  repairs.
 
 Its sign-off run gave SIGNOFF PASS with 29 checks passing, and the release
-run on the same database SIGNOFF PASS with 30. It is **not signed off**: the project's own clock check still fails on the core_clk
-tree stage budget.
+run on the same database SIGNOFF PASS with 30. It was not signed off: the
+project's own clock check failed on the core_clk tree stage budget.
 
-1.1 Closed
+2.1 Closed
 ----------
 
-The following results hold for run 13:
+The following results held for run 13:
 
 * function: bench (twelve runs, reset_spacing among them), the ten-bin
   runs of the repairs, the reference cases, coverage (99.7 % of lines,
@@ -52,7 +123,7 @@ The following results hold for run 13:
   equal the committed ones, the pin order is unchanged, and the read-back in
   a test top passes 8,512 checks.
 
-1.2 Open
+2.2 Open
 --------
 
 The open items are listed in the following table, each with its best figure.
@@ -71,7 +142,7 @@ The open items are listed in the following table, each with its best figure.
      - 250 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 9; 95 not judged
      - the check draws a fifth of the windows per run, and each seed adds fewer new ones; further seeds were not run
 
-2 Version 1.1, run 12
+3 Version 1.1, run 12
 =====================
 
 Run 12 was version 1.1's first layout, an ECO on version 1.0's final
@@ -101,7 +172,7 @@ was started and stopped at version 1.0's detailed route by the machine's
 out-of-memory handler. The release run on the same database gave
 SIGNOFF PASS with 31 checks passing.
 
-2.1 Closed
+3.1 Closed
 ----------
 
 The following results held for run 12:
@@ -130,7 +201,7 @@ The following results held for run 12:
   on version 1.0's final netlist. Its cause was the bench (run 12, section
   5).
 
-2.2 Open
+3.2 Open
 --------
 
 The open items are listed in the following table, each with its best figure.
@@ -155,7 +226,7 @@ The open items are listed in the following table, each with its best figure.
      - resets run passes on version 1.0's final netlist; the other runs and version 1.1's netlists were not run
      - each run takes about 25 minutes with those models
 
-3 Version 1.0
+4 Version 1.0
 =============
 
 Version 1.0 is the block of run 11: a clean checkout of commit c35dbe4
@@ -176,7 +247,7 @@ runs/10_closing_run.rst), which missed hold by 7.8 ps and insertion delay by
 13.7 ps after its ECO stage routed the clock nets again. The flow at this
 version no longer builds either.
 
-3.1 Closed
+4.1 Closed
 ----------
 
 The following results hold for version 1.0 (runs/11_closing_run.rst):
@@ -195,7 +266,7 @@ The following results hold for version 1.0 (runs/11_closing_run.rst):
 * hand-off: every view is built, the LEF and models equal the committed
   ones, and the read-back in a test top agrees with the block within 0.5 ps on 8,480 checks.
 
-3.2 Open
+4.2 Open
 --------
 
 The open items are listed in the following table, each with its best figure.
@@ -214,7 +285,7 @@ The open items are listed in the following table, each with its best figure.
      - 231.9 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps
      - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
 
-3.3 Rebuilding version 1.0
+4.3 Rebuilding version 1.0
 --------------------------
 
 A clean rebuild of version 1.0 (``make signoff`` on a clean checkout of
@@ -229,7 +300,7 @@ generator sorts each pin's groups from commit 141f15a on (two builds of the
 twelve models are then byte-identical), and version 1.1's models are
 written that way.
 
-4 Rebuilding the views
+5 Rebuilding the views
 ======================
 
 Every view is rebuilt from a checkout by ``make signoff``, which runs
