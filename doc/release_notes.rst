@@ -72,8 +72,8 @@ The open items are listed in the following table, each with its best figure.
      - 229.1 ps at SS against a stage budget of 160 ps (own clock check); the whole insertion meets 350 ps, by 1.4 ps
      - the stage holds the H-tree and branch buffers, the tree builder's three levels below the taps and the clock gate
    * - DRC window coverage
-     - 69 of 345 windows judged by the sign-off draw, all passing; further draws in runs/14_extent_tlast.rst, section 9
-     - the check draws a fifth of the windows per run, and each seed adds fewer new ones
+     - 273 of 345 windows judged, all passing, over the sign-off run and seeds 1 to 16; 72 not judged
+     - the check draws a fifth of the windows per run, and the last eight seeds added 1 to 7 new windows each; further seeds were not run
 
 2 Version 1.1, run 13
 =====================

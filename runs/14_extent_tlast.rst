@@ -258,7 +258,7 @@ variable was added; the variable is renamed.
 8 Not run and weaknesses
 ========================
 
-The release run is given in section 9. The front
+The release run and the further drc draws are given in section 9. The front
 unit bench's seeded faults (``make unit-front-faults``) were not run again;
 the front units did not change. The tree stage budget of the clock check
 stays missed (signoff/pending); this run's tree stage is 229.1 ps, against
@@ -279,8 +279,8 @@ Weaknesses found by reasoning and by the variant of section 2:
   nor its exceptions, among them the one cycle before the last page of an
   extent ended at an uncorrectable word.
 
-9 Release run
-=============
+9 Release run and further DRC draws
+===================================
 
 ``signoff run signoff/sandpiper_vws.toml -j 8 --release --out
 build/signoff/release`` ran on commit ad3e821 (the recorded figures
@@ -291,3 +291,51 @@ committed) and the same database. Its last line was::
 The record check, which compares the figures with runs/signoff.csv, was
 among the 30.
 
+Further drc draws ran as ``signoff run signoff/sandpiper_vws.toml -j 2
+--only drc --seed N --out build/signoff/drc_seed_N``, N = 1 to 16, up to four at a
+time. Each draws 69 of the 345 windows. The reports do not name the windows,
+so each window was told by the centre of its V1 shapes in its window GDS,
+rounded to 2 um, by a one-off script that is not part of the project. Over
+the sign-off draw and seeds 1 to 16 the draws judged 273 different windows
+of 345; 72 were not judged. The last eight seeds added 1 to 7 windows each.
+The results are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+   * - sign-off and release runs (default draw)
+     - PASS, 29,528 markers in 16 rules that stock blocks break too, not judged; 69 windows
+   * - seed 1
+     - PASS, 28,895 markers in 16 such rules, not judged; 48 new windows
+   * - seed 2
+     - PASS, 28,806 markers in 16 such rules, not judged; 36 new windows
+   * - seed 3
+     - PASS, 30,676 markers in 16 such rules, not judged; 27 new windows
+   * - seed 4
+     - PASS, 29,093 markers in 16 such rules, not judged; 21 new windows
+   * - seed 5
+     - PASS, 28,413 markers in 16 such rules, not judged; 19 new windows
+   * - seed 6
+     - PASS, 29,406 markers in 16 such rules, not judged; 9 new windows
+   * - seed 7
+     - PASS, 31,258 markers in 15 such rules, not judged; 6 new windows
+   * - seed 8
+     - PASS, 28,977 markers in 16 such rules, not judged; 8 new windows
+   * - seed 9
+     - PASS, 27,857 markers in 16 such rules, not judged; 7 new windows
+   * - seed 10
+     - PASS, 27,859 markers in 16 such rules, not judged; 5 new windows
+   * - seed 11
+     - PASS, 28,186 markers in 16 such rules, not judged; 5 new windows
+   * - seed 12
+     - PASS, 29,055 markers in 16 such rules, not judged; 2 new windows
+   * - seed 13
+     - PASS, 29,144 markers in 16 such rules, not judged; 1 new windows
+   * - seed 14
+     - PASS, 26,869 markers in 15 such rules, not judged; 6 new windows
+   * - seed 15
+     - PASS, 28,832 markers in 17 such rules, not judged; 3 new windows
+   * - seed 16
+     - PASS, 30,033 markers in 14 such rules, not judged; 1 new windows

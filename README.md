@@ -21,7 +21,7 @@ The figures below come from run 14, version 1.1 with the repairs of four RTL def
 | Insertion budget by stage | controller 90, trunk 100, tree and clock gate 160 ps | core_clk 59.4, 60.1 and 229.1 ps at SS in capture (own clock check; the H-tree counted in the tree); dev_clk 63.5, 87.9, 117.8 ps | core_clk tree stage missed |
 | Controller pulses | two per trigger, phases at least 45 % | two per trigger at SS and FF, narrowest phase 48.7 % (own controller simulation) | met |
 | Global route overflow | none | 0 | met |
-| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations in both routes; DRC passes (0 judged markers) on every window drawn: 69 of 345 in the sign-off run | met where drawn |
+| Detailed route and DRC | clean, no class beyond a stock block's | 0 router violations in both routes; DRC passes (0 judged markers) on every window drawn: 69 of 345 in the sign-off run, 273 of 345 over it and sixteen further seeds | met where drawn |
 | Static IR drop | 3 % per rail | 0.55 % VDD, 0.83 % VSS | met |
 | SLVT share | at most 32 % of cells | 4.0 % (3,732 of 93,409) | met |
 | Size | ceiling 100,000 cells; planned size as measured (specification, section 1.2) | 82,057 synthesized cells | met |
@@ -60,7 +60,7 @@ Own checks and their state for run 14:
 | pin order against the hub order | `make pin-order`, `make pin-order-check` | pass; table unchanged |
 | floorplan and scan targets | `make ci-place` | pass in CI |
 
-Known weaknesses: hold is met by 6.7 ps at FF, and flat timing at a top has read hold inside an asap7 block 4 to 6 ps worse than the block alone (integration datasheet, section 6). The core_clk insertion delay meets its 350 ps limit by 1.4 ps, against 8.8 ps in run 13 with the same flow. The rtl check proves all but 2,064 of 43,653 compare points and rests those on 64 random runs of 20,000 cycles. Three mutants of the sign-off draw survive because no specified use shows them at the ports (specification, section 10). The sign-off run's DRC judges 69 of the die's 345 windows; further draws are listed in runs/14_extent_tlast.rst, section 9. Nothing checks that a page leaves the extent reader in the cycle in which the word behind it is queued rather than one cycle later: a variant with that extra cycle gave 1.999 core cycles per page on the sequential stream (1.978 now), within the limit of 2.0, and passed the twelve top-level bench runs (runs/14_extent_tlast.rst, section 2). The reader counts the extent ended before an uncorrectable word as read whole; that count is unused while reading is stopped and is set again by the drop or a dev_clk reset, so no test can see it. The top-level bench does not check the datasheet's rule that extent_tvalid stays high through an extent (interface datasheet, section 5.1). The scheduler unit bench models the full-store close but never fills the store, so that rule is exercised by the top-level bench only. The boundary rule is checked at the ports only: when a page's descriptor was read from the store is inferred from victim acceptance and extent output, so a write's window of effect is checked as loosely as those events allow.
+Known weaknesses: hold is met by 6.7 ps at FF, and flat timing at a top has read hold inside an asap7 block 4 to 6 ps worse than the block alone (integration datasheet, section 6). The core_clk insertion delay meets its 350 ps limit by 1.4 ps, against 8.8 ps in run 13 with the same flow. The rtl check proves all but 2,064 of 43,653 compare points and rests those on 64 random runs of 20,000 cycles. Three mutants of the sign-off draw survive because no specified use shows them at the ports (specification, section 10). The sign-off run's DRC judges 69 of the die's 345 windows; with sixteen further draws (`--only drc --seed N`, N = 1 to 16, all passing) 273 windows were judged and 72 were not (runs/14_extent_tlast.rst, section 9). Nothing checks that a page leaves the extent reader in the cycle in which the word behind it is queued rather than one cycle later: a variant with that extra cycle gave 1.999 core cycles per page on the sequential stream (1.978 now), within the limit of 2.0, and passed the twelve top-level bench runs (runs/14_extent_tlast.rst, section 2). The reader counts the extent ended before an uncorrectable word as read whole; that count is unused while reading is stopped and is set again by the drop or a dev_clk reset, so no test can see it. The top-level bench does not check the datasheet's rule that extent_tvalid stays high through an extent (interface datasheet, section 5.1). The scheduler unit bench models the full-store close but never fills the store, so that rule is exercised by the top-level bench only. The boundary rule is checked at the ports only: when a page's descriptor was read from the store is inferred from victim acceptance and extent output, so a write's window of effect is checked as loosely as those events allow.
 
 ## Layout of the repository
 
