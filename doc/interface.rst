@@ -607,11 +607,11 @@ stored watermark. reuse_request_ready is low during it.
 The dev side finishes the extent that it had started, if any, and drops the
 rest of the extent FIFO. Where reading had stopped at an uncorrectable extent
 FIFO word (section 7), the extent of the pages before that word ends with
-extent_tlast on the last of them, before the reset or during it, and the
-word and every word behind it are dropped. The dev side keeps, in its own
-domain, the count of pages handed off and not completed, and drops every
-completion, counting the count down, until the count reaches zero. Recovery ends when the count is
-zero and no extent is in progress on the dev side.
+extent_tlast on the last of them, before the reset or during it, and the word
+and every word behind it are dropped. The dev side keeps, in its own domain,
+the count of pages handed off and not completed, and drops every completion,
+counting the count down, until the count reaches zero. Recovery ends when the
+count is zero and no extent is in progress on the dev side.
 
 Until recovery ends, victim_tready stays low, every reuse request is
 answered with hold, and no in-flight entry is allocated. A completion from
